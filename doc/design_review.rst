@@ -2,8 +2,8 @@
 Grimma-TLU design review
 ==========================
 
-The plan was reviewed against the requirements before design work began. Each
-finding below has the case that failed, its severity, the fix now in the Grimma-TLU specification, and the test or run
+The plan was reviewed against the requirements before design work began, and a second review of the plan later
+added DR-9 to DR-12. Each finding below has the case that failed, its severity, the fix now in the Grimma-TLU specification, and the test or run
 that covers it. Bench runs are named by their ``+test`` value.
 
 .. list-table::
@@ -83,6 +83,42 @@ that covers it. Bench runs are named by their ``+test`` value.
      - placed timing at SS with scan, clock gates, OCV and uncertainty within 5% of the period, and the routed runs,
        with the loop's worst path recorded in runs/ (first placement: loop +426 ps, bank address +354 ps, so no
        reserve cycle is spent)
+   * - DR-9
+     - 1-copy mode, lanes 0 and 1 with indices 0 and 512 (bank 0, rows 0 and 16) and lane 2 masked with index 512.
+       The plan's served term has no R[i], so the second pass, which reads row 16 for lane 1, also served lane 2 and
+       wrote lane 1's entry over its zero.
+     - medium
+     - None needed beyond DR-5. served[i] is R[i] and not stays[i], so a masked lane is never served, and a result
+       lane is written only on a vector's first pass or when served[i] is 1.
+     - masks, reference model (ReplayTest)
+   * - DR-10
+     - ``rst_n`` held low, then two MODE or FILL_BASE writes back to back. The plan makes such a write wait on
+       ``apb_pready`` while a transfer is open, and a core in reset never acknowledges, so the APB bus hung until the
+       reset ended.
+     - medium
+     - The APB side sees the core reset through a synchroniser. While it reads high the open transfer is cut, none
+       launches, and MODE and FILL_BASE writes end with no wait state. The core's fetch after the reset brings the
+       last values.
+     - core_reset (two writes with ``rst_n`` low, no wait states, fetched values applied), reference model
+       (CoreResetTest)
+   * - DR-11
+     - Conflict-free gathers at one per cycle against a two-beat fill packet. The writes wait for free issue cycles,
+       so a gather accepted after the packet's last beat read its old entries until the 64-cycle hold forced the
+       writes, 64 cycles or more later.
+     - medium
+     - From the edge that accepts a beat with ``fill_tlast`` until that beat's last write, ``req_ready`` is loaded
+       with 0, so every gather accepted after that edge sees the whole packet. The accepting handshake enters the
+       register's next state through two gates, inside the 680 ps fill input budget.
+     - fill_gather (gathers against the end of a packet in every mode), reference model (PacketOrderTest)
+   * - DR-12
+     - A core reset while the DMA is in mid-packet. The plan did not say what becomes of buffered beats or where the
+       next beat goes, so a DMA that carried on after the reset would write the rest of the packet from FILL_BASE
+       over its first entries.
+     - low
+     - Specified, and the RTL already behaved so. The reset abandons the packet and drops the beats not yet written,
+       the first beat afterwards goes to FILL_BASE, and a driver stops the DMA before the reset and sends the whole
+       packet again.
+     - core_reset (reset with beats buffered, then a resent packet), reference model (CoreResetTest)
 
 The protocol models later found further faults in the plan as fixed here. They and the rules they produced are listed
 in the Grimma-TLU specification, Protocol models.

@@ -84,7 +84,8 @@ The crossings between the two clocks need ``clk`` to make at least one rising ed
 ``pclk`` runs and either reset or an APB access can happen, because a new request can then meet an old acknowledge and
 the core can copy MODE while it changes.
 
-We ask the SoC to hold ``rst_n`` low for at least two ``pclk`` cycles (20 ns at 100 MHz). The APB side may miss a
+We ask the SoC to hold ``rst_n`` low for at least two ``pclk`` cycles (20 ns at 100 MHz), and at power-up until
+``presetn`` has been low for three ``pclk`` cycles with ``pclk`` running (Grimma-TLU interface, Resets). The APB side may miss a
 shorter core reset, and one shorter than a ``pclk`` cycle in the last two ``pclk`` cycles of a core register read can
 end that read with mixed data (Grimma-TLU specification, Known limitation).
 

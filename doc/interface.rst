@@ -168,10 +168,11 @@ request, and nothing is taken. ``req_ready`` is loaded at each edge with 1 when 
 - the queue holds fewer than four gathers
 - the core is out of reset and has an applied mode with no change waiting (STATUS.READY is 1)
 - no buffered fill beat has set the 64-cycle hold (Fill stream)
+- no buffered fill beat carries ``fill_tlast``, counting a beat accepted at that edge (Fill stream, Packet end)
 
 Behind the queue the map register and the schedule stage each hold one more gather, so up to six accepted gathers
 wait for the banks. A stream of conflict-free gathers is accepted at one per cycle, which is 25.6 G lookups/s, with or
-without fill beats arriving, until the 64-cycle rule drops ``req_ready``.
+without fill beats arriving, until the 64-cycle rule or the end of a packet drops ``req_ready``.
 
 Each accepted gather gives exactly one response, and responses leave in the order of acceptance. ``rsp_valid`` is 1 for
 one cycle, and ``rsp_tag`` and ``rsp_data`` carry that gather's values in the same cycle. At other times their values
@@ -208,6 +209,52 @@ gather traffic. A beat accepted at edge a whose last write has not issued by edg
 hold is set at edge a+64 and ``req_ready`` is 0 from edge a+65, so a gather can still be accepted at that edge. The
 queue and pipeline then drain and the writes issue. The hold clears at the edge of the beat's last write, and
 ``req_ready`` can return one edge later, unless the next buffered beat has also waited 64 cycles.
+
+Packet end
+----------
+
+The last beat of a packet closes the request port until the whole packet is written, so that a gather that follows a
+packet reads all of it. Let E be the edge that accepts a beat with ``fill_tlast`` at 1, and P the edge at which that
+beat's last write issues, which is the edge at which FILL_COUNT counts it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - edge
+     - at the ports
+   * - E
+     - the beat is accepted, and a gather can still be accepted at this edge. ``req_ready`` is loaded with 0.
+   * - E+1 to P
+     - ``req_ready`` is sampled 0 at every one of these edges, and no gather is accepted
+   * - P
+     - ``req_ready`` is loaded by its other rules again
+   * - P+1 on
+     - a gather can be accepted, and every gather accepted after E returns the data of every beat of the packet
+
+Beats accepted after E are taken as usual. If one of them also carries ``fill_tlast`` and is accepted before P, the
+port stays closed until that beat's own P. A gather accepted at E or earlier keeps the free order of each beat until
+FILL_COUNT counts it, and may return old data of the packet. When conflict-free gathers come at one per cycle, no
+write issues before E. If the packet's buffered beats then need w write cycles, the gather accepted at E issues at E+3
+and the writes take the next w edges, so P = E+3+w. A beat is one write cycle in 1-copy and 4-copy mode and four in
+16-copy mode. For example, a two-beat packet in 16-copy mode, both beats buffered, gives P = E+11.
+
+Core reset in mid-packet
+------------------------
+
+A core reset abandons the packet in progress. Beats accepted up to the reset that FILL_COUNT has not counted are
+dropped, and in 16-copy mode a beat can be left written in some of its four rows. The first beat accepted after the
+reset goes to entries FILL_BASE to FILL_BASE+7, with FILL_BASE as the core fetches it after the reset. A table cut this
+way holds old and new entries, so a driver that resets the core while a fill may be running must:
+
+1. stop the DMA, which completes the beat it is offering (an AXI4-Stream source cannot withdraw ``fill_tvalid``) and
+   offers no more
+2. hold ``rst_n`` low as Resets requires, release it, and wait until STATUS.READY reads 1
+3. write FILL_BASE again if the packet started elsewhere, and restart the DMA at the packet's first beat, so that the
+   whole packet is sent again
+
+A beat that is still offered once ``fill_tready`` has fallen for the reset is not lost. It is accepted after the
+reset as the first beat of a new packet, at FILL_BASE.
 
 APB
 ===
@@ -248,9 +295,13 @@ figures hold at 800 and 100 MHz and change with the clock ratio, and a master mu
      - up to 7
    * - MODE or FILL_BASE write while the core, out of reset, asks for its mode
      - until the fetch transfer has closed
+   * - MODE or FILL_BASE write from 10 ``pclk`` cycles after ``rst_n`` falls until it rises, also straight after
+       another
+     - 0
 
 While the core is held in reset no transfer is sent, so MODE and FILL_BASE writes end without waiting once a transfer
-that the reset cut has closed, and the core fetches the values after its reset.
+that the reset cut has closed, which takes at most the first 10 ``pclk`` cycles of the reset. No transfer opens until
+the core leaves reset, and the fetch that follows carries the values of the last writes.
 
 Registers
 =========
@@ -389,6 +440,12 @@ A core reset shorter than about one ``pclk`` cycle may not be seen by the APB si
 asserted together, as at power-up, the core waits for the transfer that follows the end of the APB reset, and
 ``req_ready`` and ``fill_tready`` stay 0 until it is applied in 1-copy mode with FILL_BASE 0.
 
+This needs one ordering at power-up: ``rst_n`` must stay low until ``presetn`` has been low for at least three ``pclk``
+cycles with ``pclk`` running. Until then the APB side's request register still holds its power-up value, and a core
+that leaves reset earlier can take that value as a request, copy a mode that was never written and open its ports in
+that mode before MODE 0 arrives. The four-state reset check (scripts/reset_xcheck.py) shows the failure with ``rst_n``
+released after 16 ``clk`` cycles and holds it for 24 (three ``pclk`` cycles).
+
 Where requests meet
 ===================
 
@@ -406,6 +463,12 @@ Where requests meet
      - the order is free until FILL_COUNT counts the beat. A gather accepted after an APB read has shown the beat
        counted, or STATUS.IDLE at 1, returns the beat's data. All lanes of one gather see one state of the table, and
        two lanes that read one entry, in the same copy or in different copies, return the same value
+   * - a gather offered after the last beat of a packet (``fill_tlast`` at 1, accepted at edge E)
+     - a gather accepted at E or earlier keeps the free order above. No gather is accepted at the edges E+1 to P,
+       where P is the edge of that beat's last write, and every gather accepted later returns the whole packet
+       (Fill stream, Packet end)
+   * - a masked lane whose index points at a word that a later replay pass reads for another lane
+     - the masked lane returns 0
    * - a MODE or FILL_BASE write against gather and fill traffic
      - each gather uses the mode applied when it was accepted, and each beat the layout and position applied when it
        was accepted. Between the end of the APB write and the core's copy, traffic is still accepted in the old mode,
@@ -427,6 +490,13 @@ Where requests meet
        limitation (the Grimma-TLU specification, Known limitation)
    * - a core reset during a mode change
      - the copy is lost, and the fetch after the reset brings the values MODE and FILL_BASE hold then
+   * - MODE or FILL_BASE writes while the core is held in reset
+     - each ends with no wait state once a transfer cut by the reset has closed, and the fetch after the reset
+       brings the values of the last writes
+   * - a core reset in mid-packet
+     - the packet is abandoned, beats not yet counted are dropped, and the first beat accepted after the reset goes
+       to FILL_BASE. The DMA must be stopped first and send the whole packet again (Fill stream, Core reset in
+       mid-packet)
    * - an APB reset during an open transfer or a drain
      - the handshake returns to idle. The core may still copy and apply the values of the transfer it already saw,
        then applies MODE 0 and FILL_BASE 0 from the transfer that follows the reset. Gathers accepted in between use

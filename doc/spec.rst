@@ -214,9 +214,13 @@ and 2 to bank 0 row 1, lane 1 to bank 0 row 0, lane 3 to bank 0 row 2 and lane 4
      - 3
      - 1
 
-The crossbar writes each served lane's half-word into the result register. A vector's first pass writes all 32 lanes,
-with zero where the mask bit is 0, and a masked lane cannot show an earlier vector's data. Later passes write only the
-lanes they serve. Responses leave in request order.
+The crossbar writes each served lane's half-word into the result register. Lane i is written on a vector's first pass
+and on a later pass only when served[i] is 1, and it takes the bank half-word only when served[i] is 1 and zero
+otherwise. The first pass therefore writes all 32 lanes, with zero where the mask bit is 0, and a masked lane cannot
+show an earlier vector's data. Because served[i] includes R[i], a masked lane keeps that zero when a later pass reads
+the word its index points at. For example, in 1-copy mode with indices 0 and 512 on lanes 0 and 1 (bank 0, rows 0 and
+16) and lane 2 masked with index 512, the second pass reads row 16 for lane 1 and leaves lane 2 at zero. Responses
+leave in request order.
 
 Table fill
 ==========
@@ -263,8 +267,27 @@ since its beat was accepted, up to 64. When the oldest beat reaches 64 the engin
 port. The queue and pipeline drain and the writes take the free cycles. The exact edges of this rule and of FILL_COUNT
 are in the Grimma-TLU interface, Fill stream.
 
+Without a further rule, a gather accepted just after the last beat of a packet could still read old entries of that
+packet for 64 cycles or more, because the writes wait for free issue cycles. So the end of a packet closes the request
+port until the packet is written. Take E as the edge that accepts a beat with ``fill_tlast`` at 1, and P as the edge at
+which that beat's last write issues (the edge at which FILL_COUNT counts it). The fill engine stores ``fill_tlast``
+beside each buffered beat, and ``req_ready`` is loaded with 0 while any buffered beat carries it. The accepting
+handshake (``fill_tvalid``, ``fill_tready`` and ``fill_tlast`` all 1) enters the next state of ``req_ready``
+combinationally, so the register already takes 0 at E, and no gather is accepted at the edges E+1 to P. The term
+releases at P, and a gather can be accepted again at P+1. It issues its first pass at P+4 or later and sees every beat
+of the packet, because the beats are written in order. A gather accepted at E or earlier keeps the free order of each
+beat until FILL_COUNT counts it. The cost is one drain of the pipeline for each packet, so a DMA should send a table as
+a few long packets rather than many short ones. A stream of one-beat packets keeps the request port closed while it
+lasts.
+
 A mode change waits for the fill buffer to empty, so beats accepted before the core's hold are written in the old
 layout from the old position, and a packet cut by the change carries on from the new FILL_BASE.
+
+A core reset abandons the packet in progress. Beats still buffered are dropped, and in 16-copy mode the head beat can
+be left written in some of its four rows. The fill position restarts at FILL_BASE as the core fetches it after the
+reset, so the first beat accepted afterwards goes to FILL_BASE. Because the entries of a cut packet are then partly
+old and partly new, the DMA must be stopped before the core reset and must send the whole packet again after it. The
+steps a driver follows are in the Grimma-TLU interface, Fill stream.
 
 Registers and clock domains
 ===========================
@@ -404,7 +427,28 @@ Floorplan
 =========
 
 The outline is a rectangle of 1.2:1 (width to height), fixed at RTL freeze from the synthesised area and a starting
-utilization of 46%. It has not been fixed yet. The planned figures are derived in Main sizes and margins.
+utilization of 46%. The RTL is frozen at the commit that adds the fill packet hold. Its synthesised netlist has 48,297
+standard cells of 6,920 um2 and 16 SRAM macros of 5,504 um2 (Liberty areas). Once the registers become scan flops the
+floorplan counts 7,531 um2 of cells and 5,618 um2 of macro outlines, and 46% of that, at 1.2:1 on the site, track and row
+grid, gives the frozen outline below. Later RTL changes need a reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - width (um)
+     - height (um)
+     - area (um2)
+   * - die
+     - 184.896
+     - 154.170
+     - 28,505
+   * - core (one row in from the north and south edges)
+     - 184.896
+     - 153.630
+     - 28,406
+
+The starting utilization on this core is 46.3%. The planned figures are derived in Main sizes and margins.
 
 The banks stand in two rows of eight, along the north and south edges and flush with them. They are not rotated (R0 or
 MY only), because the macro's pins are on M4 along one long side. In each row the macros go in back-to-back pairs, R0 on
@@ -469,6 +513,12 @@ about 135 ps to a scan flop's clock-to-output and setup at SS, which leaves abou
 loop is about 20 levels of approved cells, near 1 ns at SS in LVT, and SLVT is planned on it within the cap. The bank
 address AND-OR and its wire to the channels take about 1 ns after the leader settles, which is why the first reserve
 cycle is kept for it.
+
+Packet hold. The fill inputs arrive 680 ps after the clock, which leaves 1,250 - 680 - 35 = 535 ps, less the setup of
+the ``req_ready`` register, for the path from ``fill_tvalid`` and ``fill_tlast`` into that register. It holds two gates
+(the AND of the handshake and the gate that merges it into the next state) and the wire from the fill pins in the
+south gap to the register beside the ``req_ready`` pin in the lowest lane band of the west edge, about 100 um across
+and 45 um up. The buffered-beat part of the hold comes from registers and is not on this path.
 
 Bank read. The SRAM model gives 218 ps from clock to read data, 240 ps with the 10% derate on its typical-only views.
 After uncertainty that leaves about 975 ps for the wire from the macro pins to the bank data register in its channel and
@@ -566,7 +616,8 @@ Verification
 ============
 
 The Python reference model (``model/tlu_model.py``) holds the address map, the replay passes of each vector by the
-scheduler's rule, the response edges, the fill layout, the 64-cycle hold and the counters, and prints worked examples.
+scheduler's rule, the response edges, the fill layout, the counters, and the fill buffer edge by edge with the
+64-cycle hold, the packet hold and a core reset, and prints worked examples.
 Its tests run with ``python3 -m unittest`` in ``model/`` and need no package beyond the standard library. The
 self-checking testbench is written from this specification and the Grimma-TLU interface. Its runs and the review
 findings each one covers are listed in the Grimma-TLU design review.

@@ -2,9 +2,10 @@
 import random
 import unittest
 
-from tlu_model import (LANES, LATENCY, MODES, NUM_BANKS, ROWS, FILL_BASE_OFFSET, MODE_OFFSET, STATUS_OFFSET,
-                       TluModel, fill_hold_edges, fill_writes, map_lane, pair_matrices, pass_count, replay_passes,
-                       response_edges)
+from tlu_model import (FILL_WAIT_LIMIT, ISSUE_EDGE, LANES, LATENCY, MODES, NUM_BANKS, ROWS, FILL_BASE_OFFSET,
+                       FILL_COUNT_OFFSET, MODE_OFFSET, STATUS_OFFSET, FillPort, TluModel, fill_hold_edges,
+                       fill_writes, map_lane, packet_stream, pair_matrices, pass_count, replay_passes,
+                       response_edges, write_cycles)
 
 
 def one_bank_indices():
@@ -93,6 +94,21 @@ class ReplayTest(unittest.TestCase):
         places = [map_lane(index, lane, 0) for lane, index in enumerate(indices)]
         served_without_mask = [lane for lane in range(LANES) if places[lane][:2] == places[1][:2]]
         self.assertIn(2, served_without_mask)
+
+    def test_masked_lane_on_replayed_row(self):
+        # Lanes 0 and 1 on bank 0 rows 0 and 16, lane 2 masked with lane 1's index
+        indices = [0] * LANES
+        indices[0:3] = [0, 512, 512]
+        self.assertEqual([map_lane(index, 0, 0)[:2] for index in indices[0:3]], [(0, 0), (0, 16), (0, 16)])
+        self.assertEqual(replay_passes(indices, 0b011, 0), [0b001, 0b010])
+
+        model = TluModel()
+        model.fill_beat(0x1111, True)
+        model.apb_write(FILL_BASE_OFFSET, 512)
+        model.fill_beat(0x2222, True)
+        model.gather([512] * LANES, 0xFFFFFFFF)
+        results, passes = model.gather(indices, 0b011)
+        self.assertEqual((results[0:3], passes), ([0x1111, 0x2222, 0], 2))
 
     def test_worst_case_and_empty_mask(self):
         one_bank = one_bank_indices()
@@ -185,6 +201,90 @@ class FillTest(unittest.TestCase):
     def test_hold_edges(self):
         self.assertIsNone(fill_hold_edges(100, 164))
         self.assertEqual(fill_hold_edges(100, 165), (164, 165))
+
+
+class PacketOrderTest(unittest.TestCase):
+
+    def test_last_beat_closes_request_port(self):
+        for code in MODES:
+            for count in (1, 2):
+                with self.subTest(code=code, beats=count):
+                    beats = [(beat, beat == count - 1) for beat in range(count)]
+                    gathers, accepted, writes = packet_stream(code, beats, 5, 60)
+                    last_accept = accepted[-1][0]
+                    last_write = writes[-1]
+                    self.assertTrue(accepted[-1][1])
+                    # No free issue cycle until the port closes, then the queue and pipeline drain
+                    self.assertEqual(last_write, last_accept + ISSUE_EDGE + count * write_cycles(code))
+                    self.assertIn(last_accept, gathers)
+                    self.assertFalse([edge for edge in gathers if last_accept < edge <= last_write])
+                    self.assertIn(last_write + 1, gathers)
+                    # Every later gather issues after the packet's last write
+                    later = [edge for edge in gathers if edge > last_accept]
+                    self.assertTrue(all(edge + ISSUE_EDGE > last_write for edge in later))
+
+    def test_gather_at_last_beat_edge_keeps_free_order(self):
+        gathers, accepted, writes = packet_stream(0, [(0, True)], 5, 40)
+        self.assertEqual(accepted, [(5, True)])
+        self.assertIn(5, gathers)
+        self.assertLess(5 + ISSUE_EDGE, writes[0])
+
+    def test_next_packet_extends_hold(self):
+        gathers, accepted, writes = packet_stream(0, [(1, True), (2, True)], 5, 40)
+        self.assertEqual([edge for edge, _ in accepted], [5, 6])
+        self.assertFalse([edge for edge in gathers if 5 < edge <= writes[-1]])
+        self.assertIn(writes[-1] + 1, gathers)
+
+    def test_beats_without_last_keep_port_open(self):
+        gathers, accepted, writes = packet_stream(0, [(1, False), (2, False)], 5, 100)
+        self.assertEqual(len(accepted), 2)
+        # Only the 64-cycle rule closes the port. req_ready falls at a + 65, which still accepts a gather.
+        hold = fill_hold_edges(5, writes[0])
+        self.assertEqual(hold, (5 + FILL_WAIT_LIMIT, 5 + FILL_WAIT_LIMIT + 1))
+        self.assertEqual([edge for edge in range(100) if edge not in gathers][0], hold[1] + 1)
+        self.assertEqual(writes, [hold[1] + ISSUE_EDGE + 1, hold[1] + ISSUE_EDGE + 2])
+
+
+class CoreResetTest(unittest.TestCase):
+
+    def test_reset_in_mid_packet(self):
+        port = FillPort(0, 0x300)
+        for edge, beat in enumerate([(0xA, False), (0xB, False)]):
+            self.assertEqual(port.step(edge, beat, gather_issue=True), (True, None))
+        self.assertEqual(port.position, 0x310)
+        port.core_reset()
+        self.assertEqual(port.step(2, (0xC, False)), (False, None))
+        port.apply(0, 0x300)
+        self.assertEqual(port.step(3, (0xD, False)), (True, None))
+        accepted, written = port.step(4)
+        self.assertFalse(accepted)
+        self.assertEqual((written["entry"], written["tdata"]), (0x300, 0xD))
+        self.assertEqual(port.slots, [])
+
+    def test_reset_restarts_position_at_fill_base(self):
+        model = TluModel()
+        model.apb_write(FILL_BASE_OFFSET, 0x300)
+        model.fill_beat(0x1111, False)
+        model.fill_beat(0x2222, False)
+        self.assertEqual(model.fill_entry, 0x310)
+        model.core_reset()
+        self.assertEqual(model.fill_entry, 0x300)
+        model.fill_beat(0x3333, False)
+        self.assertEqual((model.read_entry(0x300), model.read_entry(0x308)), (0x3333, 0x2222))
+
+    def test_writes_while_core_held_in_reset(self):
+        model = TluModel()
+        model.core_reset_assert()
+        self.assertFalse(model.apb_write(MODE_OFFSET, 2))
+        self.assertFalse(model.apb_write(FILL_BASE_OFFSET, 0x40))
+        self.assertFalse(model.apb_write(MODE_OFFSET, 1))
+        self.assertFalse(model.apb_write(FILL_BASE_OFFSET, 0x80))
+        self.assertEqual((model.applied_code, model.applied_base), (0, 0))
+        self.assertEqual(model.apb_read(FILL_COUNT_OFFSET), (0, True))
+        self.assertEqual(model.apb_read(MODE_OFFSET), (1, False))
+        model.core_reset_release()
+        self.assertEqual((model.applied_code, model.applied_base, model.fill_entry), (1, 0x80, 0x80))
+        self.assertEqual(model.apb_read(STATUS_OFFSET), (0x7, False))
 
 
 class RegisterTest(unittest.TestCase):

@@ -164,6 +164,100 @@ def fill_hold_edges(accept, last_write):
     return accept + FILL_WAIT_LIMIT, accept + FILL_WAIT_LIMIT + 1
 
 
+def write_cycles(code):
+    return 4 if MODES[code][0] == 16 else 1
+
+
+class FillPort:
+    """Fill buffer, entry position and the request-port holds, one clk edge at a time.
+
+    step() takes the fill inputs at an edge and whether a gather pass issues at that edge. Afterwards
+    fill_tready and req_open hold the values the two ready registers take at that edge (req_open leaves out
+    the queue-full and mode rules).
+    """
+
+    BUFFER_SLOTS = 2
+
+    def __init__(self, code=0, base=0):
+        self.code = code
+        self.base = base
+        self.position = base
+        self.slots = []
+        self.fill_tready = True
+        self.req_open = True
+        self.force_hold = False
+
+    def step(self, edge, beat=None, gather_issue=False):
+        """Returns (beat accepted, slot whose last write issued or None); beat is (tdata, tlast) or None."""
+        accepted = beat is not None and self.fill_tready
+        written = None
+
+        # A write issues only at an edge with no gather pass
+        if self.slots and not gather_issue:
+            head = self.slots[0]
+            head["writes_left"] -= 1
+            if head["writes_left"] == 0:
+                written = self.slots.pop(0)
+        waited = bool(self.slots) and edge - self.slots[0]["accept"] >= FILL_WAIT_LIMIT
+
+        if accepted:
+            tdata, tlast = beat
+            self.slots.append({"entry": self.position, "tdata": tdata, "tlast": tlast, "accept": edge,
+                               "writes_left": write_cycles(self.code)})
+            if tlast:
+                self.position = self.base
+            else:
+                self.position = (self.position + 8) % table_size(self.code)
+
+        # The 64-cycle hold closes req_ready one edge after it is set, the packet hold at this edge
+        packet_hold = any(slot["tlast"] for slot in self.slots)
+        self.req_open = not (packet_hold or self.force_hold)
+        self.force_hold = waited
+        self.fill_tready = len(self.slots) < self.BUFFER_SLOTS
+        return accepted, written
+
+    def core_reset(self):
+        """Buffered beats are dropped, and the ports stay closed until the fetched mode is applied."""
+        self.slots = []
+        self.force_hold = False
+        self.fill_tready = False
+        self.req_open = False
+
+    def apply(self, code, base):
+        self.code = code
+        self.base = base
+        self.position = base
+        self.fill_tready = True
+        self.req_open = True
+
+
+def packet_stream(code, beats, offer_edge, edges, base=0):
+    """Conflict-free gathers offered at every edge while the beats are offered back to back from offer_edge.
+
+    Returns the edges that accepted a gather, accepted a beat (edge, tlast) and issued a beat's last write.
+    A gather accepted at edge a issues its one pass at a + ISSUE_EDGE.
+    """
+    port = FillPort(code, base)
+    offered = list(beats)
+    gathers = []
+    accepted_beats = []
+    writes = []
+    req_ready = True
+    for edge in range(edges):
+        if req_ready:
+            gathers.append(edge)
+        issue = edge - ISSUE_EDGE in gathers
+        beat = offered[0] if offered and edge >= offer_edge else None
+        accepted, written = port.step(edge, beat, issue)
+        if accepted:
+            accepted_beats.append((edge, beat[1]))
+            offered.pop(0)
+        if written is not None:
+            writes.append(edge)
+        req_ready = port.req_open
+    return gathers, accepted_beats, writes
+
+
 class TluModel:
     """Architectural state: bank contents, applied mode, fill position and counters."""
 
@@ -177,6 +271,7 @@ class TluModel:
         self.gather_count = 0
         self.replay_count = 0
         self.fill_count = 0
+        self.core_held = False
 
     # Core side
     def apply(self, code, base):
@@ -185,10 +280,18 @@ class TluModel:
         self.fill_entry = base
 
     def core_reset(self):
-        # The fetch after reset brings back MODE and FILL_BASE as the APB side holds them
+        self.core_reset_assert()
+        self.core_reset_release()
+
+    def core_reset_assert(self):
+        self.core_held = True
         self.gather_count = 0
         self.replay_count = 0
         self.fill_count = 0
+
+    def core_reset_release(self):
+        # The fetch after reset brings MODE and FILL_BASE as the APB side holds them then
+        self.core_held = False
         self.apply(self.mode_register, self.fill_base_register)
 
     def gather(self, indices, mask):
@@ -223,7 +326,7 @@ class TluModel:
         bank, row, half = map_lane(entry, 0, self.applied_code)
         return self.banks[bank][row] >> (16 * half) & 0xFFFF
 
-    # APB side, with a MODE or FILL_BASE write applied at once as after a drain
+    # APB side, with a MODE or FILL_BASE write applied at once as after a drain, or fetched after a core reset
     def apb_write(self, offset, value):
         if offset == MODE_OFFSET:
             code = value & 0x3
@@ -234,11 +337,12 @@ class TluModel:
             self.fill_base_register = value & FILL_BASE_FIELD
         else:
             return True
-        self.apply(self.mode_register, self.fill_base_register)
+        if not self.core_held:
+            self.apply(self.mode_register, self.fill_base_register)
         return False
 
     def apb_read(self, offset):
-        """(prdata, pslverr) with the core idle and out of reset."""
+        """(prdata, pslverr) with the core idle."""
         status = 0x3 | self.applied_code << 2
         values = {
             MODE_OFFSET: self.mode_register,
@@ -249,6 +353,8 @@ class TluModel:
             FILL_COUNT_OFFSET: self.fill_count,
         }
         if offset not in values:
+            return 0, True
+        if self.core_held and offset >= STATUS_OFFSET:
             return 0, True
         return values[offset], False
 

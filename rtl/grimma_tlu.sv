@@ -167,6 +167,7 @@ module grimma_tlu #(
   logic [NUM_BANKS*32-1:0] fill_write_data;
   logic                    beat_written;
   logic                    force_hold;
+  logic                    packet_hold;
 
   assign fill_block = mode_hold | core_reset_sync;
 
@@ -191,7 +192,8 @@ module grimma_tlu #(
     .fill_write_data  (fill_write_data),
     .fill_idle        (fill_idle),
     .beat_written     (beat_written),
-    .force_hold       (force_hold)
+    .force_hold       (force_hold),
+    .packet_hold      (packet_hold)
   );
 
   // Gather pipeline
@@ -199,7 +201,7 @@ module grimma_tlu #(
   logic gather_done;
   logic extra_pass;
 
-  assign accept_hold = mode_hold | force_hold | core_reset_sync;
+  assign accept_hold = mode_hold | force_hold | core_reset_sync | packet_hold;
 
   tlu_gather_pipe #(
     .NUM_BANKS (NUM_BANKS)

@@ -2,7 +2,8 @@
 // Beats are taken into a two-slot buffer together with the entry position they fill, which starts at
 // FILL_BASE, steps by one beat and goes back to FILL_BASE after tlast. The head slot is mapped to banks and
 // rows for the applied mode and presented to the gather pipe until each of its writes issues. A beat that has
-// waited 64 cycles raises force_hold, which closes the request port until its writes have issued.
+// waited 64 cycles raises force_hold, which closes the request port until its writes have issued. While a beat
+// with tlast is buffered, and at the edge that accepts it, packet_hold closes the request port as well.
 module tlu_fill_engine #(
   parameter int NUM_BANKS = 16
 ) (
@@ -28,7 +29,8 @@ module tlu_fill_engine #(
 
   output logic                      fill_idle,
   output logic                      beat_written,
-  output logic                      force_hold
+  output logic                      force_hold,
+  output logic                      packet_hold
 );
 
   localparam logic [1:0] COPIES_16 = 2'd2;
@@ -38,6 +40,8 @@ module tlu_fill_engine #(
   logic         tail_valid;
   logic [127:0] head_data;
   logic [127:0] tail_data;
+  logic         head_last;
+  logic         tail_last;
   logic [9:0]   head_position;
   logic [9:0]   tail_position;
   logic [6:0]   head_wait;
@@ -60,6 +64,8 @@ module tlu_fill_engine #(
   logic         force_hold_next;
   logic         head_clk;
   logic         tail_clk;
+  logic         last_accept;
+  logic         last_kept;
 
   // Buffer control
   assign push = fill_tvalid & fill_tready;
@@ -129,12 +135,21 @@ module tlu_fill_engine #(
   always_ff @(posedge head_clk) begin
     head_data <= tail_valid ? tail_data : fill_tdata;
     head_position <= tail_valid ? tail_position : fill_position;
+    head_last <= tail_valid ? tail_last : fill_tlast;
   end
 
   always_ff @(posedge tail_clk) begin
     tail_data <= fill_tdata;
     tail_position <= fill_position;
+    tail_last <= fill_tlast;
   end
+
+  // Packet hold
+  // The accepting handshake enters last and combinationally, so req_ready is already low after the edge that
+  // takes the tlast beat. The rest comes from registers and releases at the edge of that beat's last write.
+  assign last_accept = push & fill_tlast;
+  assign last_kept = (head_keep & head_last) | (tail_valid & tail_last);
+  assign packet_hold = last_kept | last_accept;
 
   // Entry position
   // Mapping reads only the position bits inside the applied table, so a plain counter wraps at the table size.

@@ -111,6 +111,8 @@ module grimma_tlu_tb;
     .design_rsp_data    (design_rsp_data),
     .design_fill_tready (design_fill_tready),
     .design_apb_prdata  (design_apb_prdata),
+    .fill_tvalid        (fill_tvalid),
+    .fill_tlast         (fill_tlast),
     .fill_tdata         (fill_tdata),
     .req_ready          (req_ready),
     .rsp_valid          (rsp_valid),
@@ -294,6 +296,7 @@ module grimma_tlu_tb;
     logic [1:0]   mode;
     logic [103:0] entries;
     logic [127:0] data;
+    logic         last;
   } beat_t;
 
   typedef struct packed {
@@ -421,7 +424,8 @@ module grimma_tlu_tb;
   // every lane of one gather sees one table state. The check accepts any state with the k oldest
   // pending beats written (beats are written in order), in 16-copy mode plus any set of the words
   // of beat k, which takes four write cycles there. k is at least what FILL_COUNT, STATUS.IDLE or
-  // an earlier gather has shown, and counts only beats accepted before the response.
+  // an earlier gather has shown, covers every packet whose last beat was accepted at an earlier
+  // edge than the gather, and counts only beats accepted before the response.
   function automatic bit table_matches(input int mode, input gather_t gather, input logic [511:0] data,
                                        input int lower, input int upper, output int state,
                                        output string detail);
@@ -542,6 +546,11 @@ module grimma_tlu_tb;
     end
     upper = pending_beats.size();
     lower = (fill_floor > beats_committed) ? int'(fill_floor - beats_committed) : 0;
+
+    // A gather accepted after the edge that took a packet's last beat sees the whole packet
+    for (int j = 0; j < upper; j++) begin
+      if (pending_beats[j].last && pending_beats[j].accept_cycle < gather.accept_cycle && lower < j + 1) lower = j + 1;
+    end
     if (lower > upper) lower = upper;
 
     matched = 1'b0;
@@ -640,12 +649,39 @@ module grimma_tlu_tb;
   int unsigned run_start = 0;
   int unsigned lost_gathers = 0;
 
+  // A packet's last beat may close the request port until its writes have issued. At most two
+  // buffered beats of four write cycles wait for the drained pipeline, so the port must be open
+  // again once no gather has been in flight for PACKET_HOLD_IDLE cycles.
+  localparam int PACKET_HOLD_IDLE = 12;
+  bit          packet_hold_open = 1'b0;
+  int unsigned packet_idle_cycles = 0;
+
+  // Gather stream switched to other requests at the edge that takes a packet's last beat
+  gather_t     switch_queue [$];
+  bit          switch_armed = 1'b0;
+  bit          switch_done = 1'b0;
+  bit          request_replace = 1'b0;
+  int unsigned switch_cycle = 0;
+  int unsigned switch_stream_run = 0;
+  int unsigned request_run = 0;
+
+  // Fill driver stops offering once beats_accepted reaches this count (0 for never)
+  int unsigned fill_stop_at = 0;
+
   // Core reset takes effect: in-flight gathers and buffered beats are gone, counters restart,
   // and the core fetches MODE and FILL_BASE again
   function automatic void core_reset_effect();
     beat_t beat;
     lost_gathers = lost_gathers + flight.size();
     flight.delete();
+
+    // Beats that a finished FILL_COUNT read has shown written stay in the banks
+    for (int i = 0; i < floor_queue.size(); i++) begin
+      if (floor_queue[i].count > fill_floor) fill_floor = floor_queue[i].count;
+    end
+    if (fill_floor > beats_committed) begin
+      commit_beats(int'(fill_floor - beats_committed) < pending_beats.size() ? int'(fill_floor - beats_committed) : pending_beats.size());
+    end
     while (pending_beats.size() > 0) begin
       beat = pending_beats.pop_front();
       for (int i = 0; i < beat_entries; i++) forget_entry(int'(beat.mode), int'(beat.entries[13*i +: 13]));
@@ -662,6 +698,7 @@ module grimma_tlu_tb;
     mode_floor = mode_history.size() - 1;
     set_fill_config(mode_history[mode_history.size() - 1], apb_fill_base);
     hold_check_armed = 1'b0;
+    packet_hold_open = 1'b0;
     core_reset_seen = 1'b1;
     ready_seen = 1'b0;
     run_active = 1'b0;
@@ -692,8 +729,10 @@ module grimma_tlu_tb;
       if (fill_tready) fail("fill_tready high during core reset or the mode fetch after it");
     end
 
-    // req_ready low needs a full queue, a mode change, a beat that waited 64 cycles, or a reset
-    exempt = !rst_n || core_in_reset || !ready_seen || config_change_open || hold_check_armed || old_beat_waiting();
+    // req_ready low needs a full queue, a mode change, a beat that waited 64 cycles, a packet's last
+    // beat not yet written, or a reset
+    exempt = !rst_n || core_in_reset || !ready_seen || config_change_open || hold_check_armed || old_beat_waiting() ||
+             packet_hold_open;
     if (!req_ready && !exempt && flight.size() < QUEUE_DEPTH) begin
       fail($sformatf("req_ready low with %0d gathers in flight and no fill beat waiting", flight.size()));
     end
@@ -720,6 +759,7 @@ module grimma_tlu_tb;
     beat.accept_cycle = cycle;
     beat.mode = fill_mode[1:0];
     beat.data = stream_beat.data;
+    beat.last = stream_beat.last;
     for (int i = 0; i < beat_entries; i++) beat.entries[13*i +: 13] = 13'((fill_position + i) % size);
     pending_beats.push_back(beat);
     beats_accepted = beats_accepted + 1;
@@ -801,6 +841,7 @@ module grimma_tlu_tb;
           fail("gather accepted before a pending mode change drained");
         end
       end
+      request_run = request_accepted ? request_run + 1 : 0;
 
       // Fill handshake
       if (beat_accepted) begin
@@ -810,7 +851,27 @@ module grimma_tlu_tb;
         end else begin
           stream_beat = beat_queue.pop_front();
           accept_beat(stream_beat);
+          if (stream_beat.last) begin
+            packet_hold_open = 1'b1;
+            packet_idle_cycles = 0;
+
+            // Requests not yet accepted may be replaced, since req_ready is low for any that is offered
+            if (switch_armed) begin
+              request_queue = switch_queue;
+              switch_queue.delete();
+              switch_armed = 1'b0;
+              switch_done = 1'b1;
+              request_replace = 1'b1;
+              switch_cycle = cycle;
+              switch_stream_run = request_run;
+            end
+          end
         end
+      end
+
+      if (packet_hold_open) begin
+        packet_idle_cycles = (flight.size() == 0) ? packet_idle_cycles + 1 : 0;
+        if (packet_idle_cycles > PACKET_HOLD_IDLE) packet_hold_open = 1'b0;
       end
 
       // 64-cycle rule: a beat that found every issue cycle taken must drop req_ready in time
@@ -847,7 +908,8 @@ module grimma_tlu_tb;
     // Request driver: valid stays up until the handshake
     if (request_pause) begin
       req_valid <= 1'b0;
-    end else if (!req_valid || request_accepted) begin
+    end else if (!req_valid || request_accepted || request_replace) begin
+      request_replace = 1'b0;
       if (request_queue.size() > 0 && chance(request_valid_percent)) begin
         req_valid <= 1'b1;
         req_index <= request_queue[0].index;
@@ -859,7 +921,7 @@ module grimma_tlu_tb;
     end
 
     // Fill driver
-    if (fill_pause) begin
+    if (fill_pause || (fill_stop_at > 0 && beats_accepted >= fill_stop_at)) begin
       fill_tvalid <= 1'b0;
     end else if (!fill_tvalid || beat_accepted) begin
       if (beat_queue.size() > 0 && chance(fill_valid_percent)) begin
@@ -1141,7 +1203,7 @@ module grimma_tlu_tb;
     gather_commands.push_back(command);
   endfunction
 
-  function automatic void push_gather(input logic [415:0] index, input logic [31:0] mask, input int phase);
+  function automatic gather_t make_gather(input logic [415:0] index, input logic [31:0] mask, input int phase);
     gather_t gather;
     gather.index = index;
     gather.mask = mask;
@@ -1150,7 +1212,11 @@ module grimma_tlu_tb;
     gather.phase = 8'(phase);
     gather.same_mode = 1'b0;
     next_tag = next_tag + 8'd1;
-    request_queue.push_back(gather);
+    return gather;
+  endfunction
+
+  function automatic void push_gather(input logic [415:0] index, input logic [31:0] mask, input int phase);
+    request_queue.push_back(make_gather(index, mask, phase));
   endfunction
 
   function automatic logic [12:0] with_high_bits(input int mode, input int entry, input bit high_bits);
@@ -1592,6 +1658,303 @@ module grimma_tlu_tb;
     return mode_history[mode_floor];
   endfunction
 
+  // Model value of an entry as a lane reads it, and whether the model knows it
+  function automatic bit model_entry(input int mode, input int lane, input int entry, output logic [15:0] value);
+    int bank;
+    int row;
+    int half;
+    locate(mode, lane, entry & (table_size(mode) - 1), bank, row, half);
+    value = sram_model[bank][row][16*half +: 16];
+    return sram_known[bank][row][half];
+  endfunction
+
+  // Masked lanes on the words of later passes. In each copy a block of lanes from a random offset is
+  // active on distinct rows of one bank, one copy with at least two. Every other lane is masked and
+  // holds a word that a later pass of its own copy reads, or of the main copy where its own has none.
+  function automatic logic [415:0] later_pass_index(input int mode, input int most_active, output logic [31:0] mask);
+    logic [415:0] index;
+    int span;
+    int limit;
+    int main_copy;
+    int active;
+    int offset;
+    int bank;
+    int row;
+    int rows [LANES];
+    int later_bank [BANKS];
+    int later_row [BANKS][LANES];
+    int later_count [BANKS];
+    int source;
+    int pick;
+    bit fresh;
+    index = '0;
+    mask = '0;
+    span = lanes_per_copy(mode);
+    limit = most_active < span ? most_active : span;
+    main_copy = random_below(copy_count(mode));
+    for (int copy = 0; copy < copy_count(mode); copy++) begin
+      active = (copy == main_copy) ? 2 + random_below(limit - 1) : random_below(limit + 1);
+      offset = random_below(span - active + 1);
+      bank = copy * banks_per_copy(mode) + random_below(banks_per_copy(mode));
+      later_bank[copy] = bank;
+      later_count[copy] = 0;
+      for (int a = 0; a < active; a++) begin
+        fresh = 1'b0;
+        row = 0;
+        while (!fresh) begin
+          row = random_below(ROWS);
+          fresh = 1'b1;
+          for (int b = 0; b < a; b++) begin
+            if (rows[b] == row) fresh = 1'b0;
+          end
+        end
+        rows[a] = row;
+        index[13*(copy*span + offset + a) +: 13] = 13'(entry_at(mode, bank, row, random_below(2)));
+        mask[copy*span + offset + a] = 1'b1;
+        if (a > 0) begin
+          later_row[copy][later_count[copy]] = row;
+          later_count[copy] = later_count[copy] + 1;
+        end
+      end
+    end
+
+    for (int lane = 0; lane < lane_total; lane++) begin
+      if (!mask[lane]) begin
+        source = (later_count[lane / span] > 0) ? lane / span : main_copy;
+        pick = random_below(later_count[source]);
+        index[13*lane +: 13] = 13'(entry_at(mode, later_bank[source], later_row[source][pick], random_below(2)));
+      end
+    end
+    return index;
+  endfunction
+
+  // Queue one masked-lane gather behind a full-mask one, after checking that it replays and that a
+  // masked lane served by mistake would show a nonzero entry
+  task automatic push_masked_replay(input int mode, input logic [415:0] index, input logic [31:0] mask,
+                                    input int least_passes);
+    logic [15:0] value;
+    int exposed;
+    exposed = 0;
+    for (int lane = 0; lane < lane_total; lane++) begin
+      if (!mask[lane] && model_entry(mode, lane, int'(index[13*lane +: 13]), value) && value != 16'h0000) begin
+        exposed = exposed + 1;
+      end
+    end
+    if (count_passes(mode, index, mask) < least_passes) begin
+      fail($sformatf("bench: masked-lane case in mode %0d takes %0d passes, fewer than %0d", mode,
+                     count_passes(mode, index, mask), least_passes));
+    end
+    if (exposed == 0) fail($sformatf("bench: masked-lane case in mode %0d has no masked lane on a nonzero entry", mode));
+    push_gather(random_index(), 32'hFFFF_FFFF, current_phase);
+    push_gather(index, mask, current_phase);
+  endtask
+
+  task automatic masked_replay_cases(input int mode);
+    logic [415:0] index;
+    logic [31:0] mask;
+    int second;
+    wait_gathers_done();
+    request_valid_percent = 100;
+
+    // Lanes 0 and 1 on rows 0 and 16 of bank 0 (rows 0 and 64 with 4 copies), lane 2 masked on lane 1's
+    // word. With 16 copies entry 512 is entry 0, so lane 1 takes entry 2 on row 1 instead.
+    second = (mode == 2) ? 2 : 512;
+    index = '0;
+    index[13*1 +: 13] = 13'(second);
+    index[13*2 +: 13] = 13'(second);
+    push_masked_replay(mode, index, 32'h0000_0003, 2);
+
+    // The same with every masked lane on one of the two words, either half
+    for (int lane = 3; lane < lane_total; lane++) index[13*lane +: 13] = 13'(lane % 3 == 0 ? 1 : second + lane % 2);
+    push_masked_replay(mode, index, 32'h0000_0003, 2);
+
+    // Several active lanes per bank, masked lanes on the words of the later passes
+    for (int i = 0; i < 30; i++) begin
+      index = later_pass_index(mode, 6, mask);
+      push_masked_replay(mode, index, mask, 2);
+    end
+    wait_idle();
+    check_counters_exact();
+  endtask
+
+  // MODE then FILL_BASE written back to back while the core is held in reset, with traffic cut by
+  // the reset. With early set the writes start as rst_n falls, before the APB side sees the reset,
+  // so a transfer that the reset cuts may hold them for the first 10 pclk cycles of the reset.
+  // Otherwise they start 12 pclk cycles in and take no wait state. Neither write waits for the core,
+  // and after its reset the core applies the last values written.
+  task automatic case_config_writes_in_core_reset(input bit early);
+    int unsigned mode_id;
+    int unsigned base_id;
+    int new_mode;
+    int new_base;
+    int limit;
+    new_mode = (applied_mode() + 1 + random_below(2)) % 3;
+    new_base = 8 * random_below(table_size(new_mode) / 8);
+    if (new_base == apb_fill_base) new_base = (new_base + 136) % table_size(new_mode);
+
+    request_valid_percent = 80;
+    fill_valid_percent = 100;
+    queue_gathers(40, GATHER_RANDOM, applied_mode(), MASK_RANDOM);
+    push_packet(6);
+    wait_clk(30);
+    @(negedge clk);
+    rst_n = 1'b0;
+    if (!early) repeat (12) @(negedge pclk);
+
+    config_change_open = 1'b1;
+    mode_id = apb_post(1'b1, 1'b1, ADDR_MODE, 32'(new_mode), 0, 1'b0);
+    base_id = apb_post(1'b1, 1'b1, ADDR_FILL_BASE, 32'(new_base), 0, 1'b0);
+    apb_wait(base_id);
+    limit = early ? 10 : 0;
+    if (apb_result_waits[mode_id % 64] > limit || apb_result_waits[base_id % 64] > limit) begin
+      fail($sformatf("MODE and FILL_BASE writes in core reset took %0d and %0d wait states, limit %0d",
+                     apb_result_waits[mode_id % 64], apb_result_waits[base_id % 64], limit));
+    end
+    $display("MODE %0d and FILL_BASE %0d written in core reset with %0d and %0d wait states", new_mode, new_base,
+             apb_result_waits[mode_id % 64], apb_result_waits[base_id % 64]);
+    check_write_result(mode_id, ADDR_MODE, 32'(new_mode), 1'b0, 1'b1);
+    check_write_result(base_id, ADDR_FILL_BASE, 32'(new_base), 1'b0, 1'b1);
+    if (rst_n) fail("bench: the core reset ended before the writes");
+
+    wait_clk(20);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_ready();
+    wait_applied();
+    wait_idle();
+    check_status_idle();
+    apb_expect(ADDR_MODE, 32'(new_mode));
+    apb_expect(ADDR_FILL_BASE, 32'(new_base));
+
+    // A packet lands from the new FILL_BASE in the new mode
+    push_packet(4);
+    wait_idle();
+    queue_gathers(20, GATHER_CONFLICT_FREE, new_mode, MASK_FULL, 32'hFFFF_FFFF, new_base, 32, 1'b1);
+    wait_idle();
+    check_counters_exact();
+  endtask
+
+  // Gathers stream back to back from the lower half of the table while a packet of beats fills the
+  // upper half from FILL_BASE. At the edge that takes the last beat the stream switches to the
+  // packet's entries, so every gather from the next edge on must see the whole packet. With in_stream
+  // set the last beat must have been taken with gathers accepted at the four edges up to it, so that
+  // no issue cycle is free and it waits in the buffer. The packet's writes then issue at the edges
+  // after E+3, where E took the last beat, and req_ready is sampled 0 from E+1 to the last write P.
+  task automatic case_fill_completion(input int beats, input bit in_stream);
+    int mode;
+    int half;
+    int waited;
+    int unsigned last_write;
+    mode = applied_mode();
+    half = table_size(mode) / 2;
+    request_valid_percent = 100;
+    fill_valid_percent = 100;
+    wait_idle();
+
+    switch_queue.delete();
+    for (int i = 0; i < 40; i++) begin
+      switch_queue.push_back(make_gather(conflict_free_index(mode, half, 8 * beats, 1'b1), 32'hFFFF_FFFF, current_phase));
+    end
+    switch_done = 1'b0;
+    switch_armed = 1'b1;
+    waited = 0;
+    while (!switch_done && waited < 60000) begin
+      while (request_queue.size() < 8) push_gather(conflict_free_index(mode, 0, half, 1'b1), 32'hFFFF_FFFF, current_phase);
+      if (waited == 24) push_packet(beats);
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    if (!switch_done) begin
+      switch_armed = 1'b0;
+      fail($sformatf("last beat of a %0d-beat packet never accepted", beats));
+    end else if (in_stream && switch_stream_run < 4) begin
+      fail($sformatf("bench: last beat accepted after a run of %0d gathers, not inside the stream", switch_stream_run));
+    end
+
+    // Port closed exactly until the last write, checked between edges
+    if (in_stream && switch_done) begin
+      last_write = switch_cycle + 3 + beats * (mode == 2 ? 4 : 1);
+      while (cycle < last_write && !req_ready) @(negedge clk);
+      if (cycle != last_write || !req_ready) begin
+        fail($sformatf("req_ready after a %0d-beat packet ending at %0d: first seen high after edge %0d, expected %0d",
+                       beats, switch_cycle, cycle, last_write));
+      end
+    end
+
+    // req_ready comes back once the packet's writes have issued
+    while (!req_ready && cycle < switch_cycle + 48) @(negedge clk);
+    if (!req_ready) fail($sformatf("req_ready still low 48 cycles after the last beat of a packet at cycle %0d", switch_cycle));
+    $display("packet of %0d beats in mode %0d: last beat at cycle %0d after a run of %0d gathers, req_ready high at %0d",
+             beats, mode, switch_cycle, switch_stream_run, cycle);
+    wait_idle();
+    check_counters_exact();
+  endtask
+
+  // Core reset after beat 499 of a 1,024-beat packet from FILL_BASE 0 in 1-copy mode. With hold_off
+  // set the driver offers beat 500 only once the reset has closed the port and holds it there.
+  // Otherwise beat 500 is on the port as rst_n falls, and beats taken up to the third edge are lost.
+  // Entries that FILL_COUNT showed written before the reset must stay, and the first beat taken after
+  // it starts again at FILL_BASE, with FILL_COUNT counting from 0.
+  task automatic case_reset_mid_packet(input bit hold_off);
+    int unsigned first;
+    int unsigned known;
+    logic [127:0] held_data;
+    logic [15:0] value;
+    set_mode(0);
+    set_fill_base(0);
+    fill_table();
+    request_valid_percent = 100;
+    fill_valid_percent = 100;
+
+    first = beats_accepted;
+    if (hold_off) fill_stop_at = first + 500;
+    push_packet(1024);
+    while (beats_accepted < first + 60) @(negedge clk);
+    check_counters_bounded();
+    known = 0;
+    if (floor_queue.size() > 0) known = floor_queue[floor_queue.size() - 1].count - first;
+    if (beats_accepted >= first + 500 || known < 40 || known > 500) begin
+      fail($sformatf("bench: FILL_COUNT showed %0d beats written with %0d accepted", known, beats_accepted - first));
+    end
+    while (beats_accepted < first + 500) @(negedge clk);
+    rst_n = 1'b0;
+
+    // One beat offered through the reset, and gathers over the written part offered as it ends
+    while (core_low_edges < 4) @(negedge clk);
+    fill_stop_at = 0;
+    wait_clk(2);
+    held_data = beat_queue[0].data;
+    if (!fill_tvalid || fill_tdata !== held_data) fail("bench: no fill beat offered through the core reset");
+    if (known >= 40) queue_gathers(150, GATHER_CONFLICT_FREE, 0, MASK_FULL, 32'hFFFF_FFFF, 128, 8 * int'(known) - 128, 1'b1);
+    wait_clk(30);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_ready();
+    check_counters_bounded();
+    wait_idle();
+
+    $display("core reset after beat 499: %0d beats shown written before it, %0d taken after it", known, beats_accepted);
+
+    // The held beat is the first after the reset, at FILL_BASE
+    for (int i = 0; i < beat_entries; i++) begin
+      if (!model_entry(0, 0, i, value) || value !== held_data[16*i +: 16]) begin
+        fail($sformatf("bench: entry %0d is not the held beat's in the model", i));
+      end
+    end
+    queue_gathers(40, GATHER_CONFLICT_FREE, 0, MASK_FULL, 32'hFFFF_FFFF, 0, 64, 1'b1);
+    queue_gathers(40, GATHER_RANDOM, 0, MASK_RANDOM);
+    wait_idle();
+    check_counters_exact();
+
+    // The driver sends the whole packet again
+    push_packet(1024);
+    wait_idle();
+    queue_gathers(60, GATHER_RANDOM, 0, MASK_RANDOM);
+    wait_idle();
+    check_counters_exact();
+    check_status_idle();
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -1741,6 +2104,18 @@ module grimma_tlu_tb;
       wait_idle();
       check_counters_exact();
     end
+
+    // Packets into one half of the table against gathers on the other, switched at the last beat
+    for (int mode = 0; mode < 3; mode++) begin
+      set_mode(mode);
+      set_fill_base(table_size(mode) / 2);
+      saturated_check = 1'b1;
+      case_fill_completion(1, 1'b1);
+      case_fill_completion(2, 1'b1);
+      case_fill_completion(table_size(mode) / 16, 1'b0);
+      case_fill_completion(3, 1'b0);
+      saturated_check = 1'b0;
+    end
     check_status_idle();
   endtask
 
@@ -1773,6 +2148,9 @@ module grimma_tlu_tb;
       queue_gathers(40, GATHER_MASKED_FOLLOWER, mode, MASK_RANDOM);
       wait_idle();
       check_counters_exact();
+
+      // Masked lanes on the words of later passes, several to a bank
+      masked_replay_cases(mode);
     end
   endtask
 
@@ -1847,6 +2225,15 @@ module grimma_tlu_tb;
     wait_idle();
     check_counters_exact();
     check_status_idle();
+
+    // MODE and FILL_BASE written back to back in a long core reset
+    case_config_writes_in_core_reset(1'b0);
+    case_config_writes_in_core_reset(1'b1);
+    case_config_writes_in_core_reset(1'b1);
+
+    // Reset in the middle of a long packet
+    case_reset_mid_packet(1'b1);
+    case_reset_mid_packet(1'b0);
   endtask
 
   task automatic run_apb_reset();

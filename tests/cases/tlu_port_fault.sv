@@ -8,6 +8,7 @@
 //   6 a response tag is off by one once in 64 responses
 //   7 after a read ends with apb_pslverr or presetn falls, the next core register read returns the
 //     data of the last good read, as a late acknowledge of the cut read would
+//   8 req_ready reads high at the edge after the one that takes a packet's last beat
 module tlu_port_fault (
   input  logic         clk,
   input  logic         rst_n,
@@ -25,6 +26,8 @@ module tlu_port_fault (
   input  logic [511:0] design_rsp_data,
   input  logic         design_fill_tready,
   input  logic [31:0]  design_apb_prdata,
+  input  logic         fill_tvalid,
+  input  logic         fill_tlast,
   input  logic [127:0] fill_tdata,
   output logic         req_ready,
   output logic         rsp_valid,
@@ -41,6 +44,7 @@ module tlu_port_fault (
   logic [15:0]  previous_lane = '0;
   logic [5:0]   response_count = '0;
   logic [2:0]   beat_count = '0;
+  logic         packet_ended = 1'b0;
   logic [31:0]  last_read = '0;
   logic         read_cut = 1'b0;
   int           fault = 0;
@@ -58,6 +62,7 @@ module tlu_port_fault (
       response_count <= response_count + 6'd1;
     end
     if (fill_tready) beat_count <= beat_count + 3'd1;
+    packet_ended <= fill_tvalid & design_fill_tready & fill_tlast;
   end
 
   always @(posedge pclk) begin
@@ -92,6 +97,7 @@ module tlu_port_fault (
       5: if (apb_paddr == 12'h00C) apb_prdata = design_apb_prdata + 32'd1;
       6: if (response_count == 6'd63) rsp_tag = design_rsp_tag + 8'd1;
       7: if (read_cut && apb_paddr >= 12'h008) apb_prdata = last_read;
+      8: if (packet_ended) req_ready = 1'b1;
       default: ;
     endcase
   end
