@@ -20,7 +20,7 @@ help:
 
 # function checks on the sources
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
 # reference model
 model-test:
@@ -43,6 +43,7 @@ place-checks:
 route-checks:
 	python3 scripts/check_m7.py $(FINAL_ODB)
 	python3 scripts/scan_shift_sim.py $(FLOW_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.tsv --work build/scan_sim
+	python3 scripts/reset_xcheck.py $(FLOW_RESULTS)/6_final.v --core-reset-cycles 24 --work build/reset_xcheck
 
 # each own check must fail on its planted bad input
 BAD := build/bad-inputs
@@ -53,6 +54,8 @@ bad-inputs:
 	! python3 scripts/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_1_floorplan.odb $(BAD)/rotated.odb
 	openroad -python -exit -no_splash tests/cases/m7_planted_wire.py $(PLACED_ODB) $(BAD)/planted.odb
 	! python3 scripts/check_m7.py $(BAD)/planted.odb
+	python3 tests/cases/reset_sync_open.py $(SYNTH_NETLIST) $(BAD)/reset_sync_open.v
+	! python3 scripts/reset_xcheck.py $(BAD)/reset_sync_open.v --core-reset-cycles 24 --work $(BAD)/reset_xcheck
 
 signoff: final place-checks route-checks
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES)

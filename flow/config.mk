@@ -73,7 +73,13 @@ export POST_GLOBAL_PLACE_TCL = $(GRIMMA_ROOT)/flow/scripts/scan_stitch.tcl
 
 # Clock tree: timing repair runs in our own hook, after the SDC is read again with the tree built
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(GRIMMA_ROOT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(GRIMMA_ROOT)/flow/scripts/post_cts.tcl
 
 # Repair at both corners, with hold margin for the flat sign-off session and the parasitic estimate
 export HOLD_SLACK_MARGIN = 15
+
+# Global route. Over the SRAM rows only M6 runs horizontally, so a few hundred gcell edges stay over capacity
+# there, and each extra iteration took about 2.5 minutes on this block without clearing them. The router stops
+# after ten and leaves the rest to the detailed router (runs/r06).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose

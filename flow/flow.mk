@@ -57,3 +57,22 @@ route: cell-list
 final: cell-list
 	$(ORFS) finish
 	$(CELL_REPORT) $(FINAL_ODB)
+
+# Hand-off views: GDS, abstract, timing model for each corner, netlist, parasitics and constraints
+VIEWS := build/views
+NLDM := $(ASAP7_DIR)/lib/NLDM
+view_liberty = $(foreach vt,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE, \
+	$(wildcard $(NLDM)/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_*.lib*))) \
+	$(NLDM)/fakeram7_256x32.lib
+
+.PHONY: views
+views:
+	mkdir -p $(VIEWS)
+	test -s $(FINAL_ODB) && test -s $(FLOW_RESULTS)/6_final.spef && test -s $(FLOW_RESULTS)/6_final.gds
+	VIEW_CORNER=slow VIEW_LIBERTY="$(call view_liberty,SS)" VIEW_RESULTS=$(FLOW_RESULTS) VIEW_DIR=$(VIEWS) \
+	  VIEW_SDC=flow/sdc/grimma_tlu.sdc openroad -exit -no_splash -threads 4 flow/scripts/write_views.tcl
+	VIEW_CORNER=fast VIEW_LIBERTY="$(call view_liberty,FF)" VIEW_RESULTS=$(FLOW_RESULTS) VIEW_DIR=$(VIEWS) \
+	  VIEW_SDC=flow/sdc/grimma_tlu.sdc openroad -exit -no_splash -threads 4 flow/scripts/write_views.tcl
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/grimma_tlu.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/grimma_tlu.spef
+	ls -l $(VIEWS)

@@ -58,3 +58,12 @@ Runs
      - not run
      - stopped
      - r05_first_clock_tree.rst
+   * - balanced clock tree
+     - clock tree
+     - +3.2 (placement parasitics)
+     - 0
+     - -7.1 after detailed placement, from -84 before repair
+     - not run
+     - not run
+     - 66,679 with taps
+     - r06_balanced_clock_tree.rst

@@ -33,3 +33,39 @@ reason = "lockup latch on pclk where chain 0 passes from the pclk flops to the c
 what = "unread_input"
 names = ["apb_pwdata"]
 reason = "bits outside the MODE and FILL_BASE fields are reserved and ignored on write"
+
+# Clock-domain crossings between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb_regs.read_request", "config_cdc.config_acknowledge", "config_cdc.config_request", "core_control.mode_wanted", "read_cdc.core_acknowledge"]
+reason = "four-phase request and acknowledge levels of the MODE and FILL_BASE transfer and of the core register read, and the core's mode-wanted level, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset"]
+modes = ["func"]
+reason = "the core's synchronised reset, seen on pclk as core in reset through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own domain's two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["config_cdc.bundle_copies", "config_cdc.bundle_base"]
+to = ["config_cdc.core_copies", "config_cdc.core_base"]
+reason = "MODE and FILL_BASE bundle, loaded when a request launches and held while it is open; the core copies it on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["apb_regs.read_select"]
+to = ["read_cdc.read_data"]
+reason = "counter select, loaded when a read launches and held until its handshake closes; the core loads the read word on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["read_cdc.read_data"]
+to = ["apb_regs.apb_prdata"]
+reason = "read word, held by the core until the next request; the APB side loads it on the synchronised acknowledge"

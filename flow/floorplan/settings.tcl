@@ -4,9 +4,9 @@
 set ::floorplan_utilization 0.46
 set ::floorplan_aspect 1.2
 
-# Outline frozen at RTL freeze (die, um); empty while it follows the netlist
-set ::floorplan_frozen_width ""
-set ::floorplan_frozen_height ""
+# Outline frozen at RTL freeze (die, um), the size that 46% gave on the frozen netlist
+set ::floorplan_frozen_width 184.896
+set ::floorplan_frozen_height 154.170
 
 # Outline grid: sites (0.054), M4/M5 tracks (0.048) and three M7 tracks (0.192) in x,
 # rows (0.27) in y

@@ -47,11 +47,13 @@ proc scan_port_center {bterm} {
 # Scan flops and their clock domains
 set flops [dict create]
 set domains [dict create]
+set branches [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^SDF[HL]x[0-9]_ASAP7_75t_} [[$inst getMaster] getName]]} {
     set name [$inst getName]
     dict set flops $name $inst
     dict set domains $name [scan_clock_root [[$inst findITerm CLK] getNet]]
+    dict set branches $name [[[$inst findITerm CLK] getNet] getName]
   }
 }
 
@@ -108,23 +110,46 @@ foreach name [lsort [dict keys $flops]] {
   lappend units [list $members [dict get $domains $name] $x $y]
 }
 
-# Serpentine order over the core: bands of eight rows, west to east and back, south to north
+# Serpentine order over the core: bands of eight rows, west to east and back, south to north.
+# Flops behind one clock gate stay together, because a hop between two gated branches sees their
+# difference in insertion delay as hold. The gate groups follow each other in the serpentine order
+# of their centres.
 set band [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+proc scan_serpentine {x y band} {
+  set row [expr {int($y / $band)}]
+  if {$row % 2} {
+    return [list $row [expr {-int($x)}]]
+  }
+  return [list $row [expr {int($x)}]]
+}
+set group_x [dict create]
+set group_y [dict create]
+set group_size [dict create]
+foreach unit $units {
+  lassign $unit members domain x y
+  set group [dict get $branches [lindex $members 0]]
+  dict incr group_size $group
+  dict incr group_x $group [expr {int($x)}]
+  dict incr group_y $group [expr {int($y)}]
+}
+set group_key [dict create]
+foreach group [dict keys $group_size] {
+  set count [dict get $group_size $group]
+  dict set group_key $group [scan_serpentine [expr {[dict get $group_x $group] / $count}] \
+    [expr {[dict get $group_y $group] / $count}] $band]
+}
 set keyed {}
 foreach unit $units {
   lassign $unit members domain x y
-  set row [expr {$y / $band}]
-  if {$row % 2} {
-    set along [expr {-$x}]
-  } else {
-    set along $x
-  }
-  lappend keyed [list $row $along $unit]
+  set group [dict get $branches [lindex $members 0]]
+  lappend keyed [concat [dict get $group_key $group] [list $group] [scan_serpentine $x $y $band] [list $unit]]
 }
 set ordered {}
-foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-  lappend ordered [lindex $entry 2]
+foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 \
+    [lsort -integer -index 3 [lsort -integer -index 4 $keyed]]]]] {
+  lappend ordered [lindex $entry 5]
 }
+puts "Scan stitch: [dict size $group_size] clock branches"
 
 # The core domain forms the chains. The pclk flops all go first in one chain, ahead of one lockup latch.
 set core_units {}

@@ -55,13 +55,15 @@ set scan_outputs [get_ports {scan_out[*]}]
 set clock_ports [get_ports {clk pclk}]
 set reset_ports [get_ports {rst_n presetn}]
 
-# Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_ports
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $req_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $fill_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $apb_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $scan_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $reset_ports
+# Drivers and loads. The timing views are written without drivers (views_no_driver), which the top supplies.
+if {![info exists ::views_no_driver]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_ports
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $req_inputs
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $fill_inputs
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $apb_inputs
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $scan_inputs
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $reset_ports
+}
 set_load 5 $req_outputs
 set_load 5 $rsp_outputs
 set_load 10 $fill_outputs
@@ -113,6 +115,17 @@ if {!$signoff} {
   # The flow leaves scan_en free so that shift paths get hold repair. It changes only at the shift rate, so
   # its setup is bounded by the shift period, not by the core period.
   set_max_delay $pclk_period -from [get_ports scan_en]
+}
+
+# The lockup latch on pclk carries only scan chain 0 into its first core flop, and the chain shifts in mode
+# shift alone, where both clocks run at 10 ns and this hop is timed as it runs. In func the two clocks have no
+# phase relation, so the hop is bounded like the other crossings and has no hold check.
+if {$mode eq "func"} {
+  set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+  if {[llength $lockup_outputs] > 0} {
+    set_max_delay 1250 -ignore_clock_latency -through $lockup_outputs
+    set_false_path -hold -through $lockup_outputs
+  }
 }
 
 # Reset pins, asynchronous; the input delay only anchors the path that the crossing bound below covers
