@@ -453,7 +453,10 @@ The starting utilization on this core is 46.3%. The planned figures are derived 
 The banks stand in two rows of eight, along the north and south edges and flush with them. They are not rotated (R0 or
 MY only), because the macro's pins are on M4 along one long side. In each row the macros go in back-to-back pairs, R0 on
 the west and MY on the east of each pair, and each pin side faces a channel of about 10 um. The channels hold each
-bank's request and read data registers. The south row is split at its centre to leave room for the south pins.
+bank's request and read data registers. The south row is split at its centre to leave room for the south pins. The
+east pair of each row stands one channel from the east edge, so an opening of about 46 um lies between the third and
+fourth pairs. With the east pair beside that opening instead, every wire from the centre to the east end crossed it on
+M6 alone, and global route overflowed by about 2,500 gcell edges against 1,130 with this placement (runs/r07).
 
 The band between the rows carries the lanes west to east. Requests enter on the west edge into the queue, the map and
 conflict stages fill the west third, the scheduler sits near the centre, and the crossbar and result registers take the

@@ -79,7 +79,8 @@ export POST_CTS_TCL = $(GRIMMA_ROOT)/flow/scripts/post_cts.tcl
 # Repair at both corners, with hold margin for the flat sign-off session and the parasitic estimate
 export HOLD_SLACK_MARGIN = 15
 
-# Global route. Over the SRAM rows only M6 runs horizontally, so a few hundred gcell edges stay over capacity
-# there, and each extra iteration took about 2.5 minutes on this block without clearing them. The router stops
-# after ten and leaves the rest to the detailed router (runs/r06).
+# Global route. Over the SRAM rows only M6 runs horizontally, so some gcell edges stay over capacity there, and
+# each extra iteration took about 2.5 minutes on this block without clearing them. The router stops after ten
+# and leaves the rest to the detailed router (runs/r07).
+export PRE_GLOBAL_ROUTE_TCL = $(GRIMMA_ROOT)/flow/scripts/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose

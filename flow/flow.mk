@@ -22,7 +22,7 @@ SYNTH_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
 PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 
-.PHONY: cell-list synth floorplan place placement cts grt route final
+.PHONY: cell-list synth floorplan place placement cts grt route final route-estimate views
 
 cell-list: $(CELL_LIST) $(DONT_USE_LIST)
 
@@ -65,7 +65,6 @@ view_liberty = $(foreach vt,LVT RVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPL
 	$(wildcard $(NLDM)/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_*.lib*))) \
 	$(NLDM)/fakeram7_256x32.lib
 
-.PHONY: views
 views:
 	mkdir -p $(VIEWS)
 	test -s $(FINAL_ODB) && test -s $(FLOW_RESULTS)/6_final.spef && test -s $(FLOW_RESULTS)/6_final.gds
@@ -76,3 +75,9 @@ views:
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/grimma_tlu.gds
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/grimma_tlu.spef
 	ls -l $(VIEWS)
+
+# Global route estimate of the global placement, three congestion iterations (judges floorplan changes)
+route-estimate:
+	mkdir -p build/route_estimate
+	ESTIMATE_ODB=$(PLACED_ODB) ESTIMATE_REPORT=build/route_estimate/congestion.rpt ESTIMATE_ITERATIONS=3 \
+	  openroad -exit -no_splash -threads 4 flow/scripts/route_estimate.tcl | tee build/route_estimate/route_estimate.log

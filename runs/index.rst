@@ -67,3 +67,12 @@ Runs
      - not run
      - 66,679 with taps
      - r06_balanced_clock_tree.rst
+   * - east pair at the east edge
+     - clock tree, then routing
+     - +7.4 after the tree (placement parasitics)
+     - 0
+     - +13.7 after the tree
+     - 1,130 at global placement (3 iterations), against 2,535
+     - see the routed run
+     - 64,789 with taps after the tree
+     - r07_east_pair_at_edge.rst

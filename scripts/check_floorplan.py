@@ -12,6 +12,7 @@ UTILIZATION = 0.46
 SRAM_MASTER = "fakeram7_256x32"
 BANKS = 16
 CHANNEL_UM = (8.0, 12.0)
+EAST_OPENING_UM = 40.0
 MACRO_HALO_UM = 1.0
 CHANNEL_DENSITY_MAX = 50.0
 M7_PERIOD = 3
@@ -163,15 +164,22 @@ def check_macros(block, dbu):
             gap = (row[slot + 1][3].xMin() - row[slot][3].xMax()) / dbu
             if not 0 <= gap < 0.2:
                 problems.append(f"{side} pair at slot {slot} is {gap:.3f} um apart, not back to back")
-        for slot in (1, 5):
-            channel = (row[slot + 1][3].xMin() - row[slot][3].xMax()) / dbu
-            if not CHANNEL_UM[0] <= channel <= CHANNEL_UM[1]:
-                problems.append(f"{side} channel after slot {slot} is {channel:.2f} um")
+        channel = (row[2][3].xMin() - row[1][3].xMax()) / dbu
+        if not CHANNEL_UM[0] <= channel <= CHANNEL_UM[1]:
+            problems.append(f"{side} channel after slot 1 is {channel:.2f} um")
+        # The east pair stands one channel from the core's east edge
+        east_channel = (block.getCoreArea().xMax() - row[7][3].xMax()) / dbu
+        if not CHANNEL_UM[0] <= east_channel <= CHANNEL_UM[1]:
+            problems.append(f"{side} east pair is {east_channel:.2f} um from the east edge")
+        opening = (row[6][3].xMin() - row[5][3].xMax()) / dbu
+        if opening < EAST_OPENING_UM:
+            problems.append(f"{side} opening after slot 5 is {opening:.2f} um (at least {EAST_OPENING_UM})")
         centre = (block.getDieArea().xMin() + block.getDieArea().xMax()) / 2
         if not row[3][3].xMax() < centre < row[4][3].xMin():
             problems.append(f"{side} row is not split at the centre")
     report("sram rows", not problems, "; ".join(problems[:6]) if problems else
-           "two rows of eight, flush north and south, R0/MY back-to-back pairs, banks 0-7 south, 8-15 north")
+           "two rows of eight, flush north and south, R0/MY back-to-back pairs, banks 0-7 south, 8-15 north, "
+           "east pair one channel from the east edge")
     return srams
 
 
@@ -199,8 +207,8 @@ def check_keepouts(block, dbu, srams):
                 break
     channels = [blockage for blockage in block.getBlockages()
                 if blockage.getMaxDensity() and blockage.getMaxDensity() <= CHANNEL_DENSITY_MAX]
-    if len(channels) < 4:
-        problems.append(f"{len(channels)} partial blockages over the SRAM channels (4 wanted)")
+    if len(channels) < 2:
+        problems.append(f"{len(channels)} partial blockages over the SRAM channels (2 wanted)")
     halo_blockages = sum(1 for blockage in block.getBlockages() if not blockage.getMaxDensity())
     if halo_blockages < len(srams):
         problems.append(f"{halo_blockages} hard placement blockages for {len(srams)} SRAM halos")

@@ -47,8 +47,11 @@ foreach inst $banks {
 # pair is R0 (pins on its west edge), the east one MY (pins on its east edge), so every
 # channel is faced by pins only. The middle channel is the wider centre gap, which on
 # the south edge takes the fill, APB, clock, reset and scan pins. The gap ends just
-# east of the die centre, so the rows stand west of centre and leave the widest end
-# in the east for the crossbar and the result and response registers.
+# east of the die centre. The east pair stands one channel from the east edge, which
+# leaves an opening of about 46 um in each row between the third and fourth pairs for
+# the crossbar and the result and response registers. With the east pair beside that
+# opening instead, every wire from the centre to the east end crossed it on M6 alone
+# and global route overflowed (runs/r07).
 # Positions snap to 0.192 um (three M7 tracks) in x, so every SRAM sits on the same
 # phase of the M7 tracks and the two macros of a pair stand 0.088 um apart.
 set snap 0.192
@@ -61,12 +64,12 @@ set centre [expr {double([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set gap_ux [expr {$centre + $::floorplan_centre_gap_east}]
 set gap_lx [expr {$gap_ux - $::floorplan_centre_gap}]
 set pair_x(2) [expr {ceil($gap_ux / $snap - 1e-6) * $snap}]
-set pair_x(3) [expr {ceil(($pair_x(2) + $pair_width + $::floorplan_channel) / $snap - 1e-6) * $snap}]
+set pair_x(3) [expr {floor(($core_ux - $::floorplan_channel - $pair_width) / $snap + 1e-6) * $snap}]
 set pair_x(1) [expr {floor(($gap_lx - $pair_width) / $snap + 1e-6) * $snap}]
 set pair_x(0) [expr {floor(($pair_x(1) - $::floorplan_channel - $pair_width) / $snap + 1e-6) * $snap}]
 set west_space [expr {$pair_x(0) - $core_lx}]
 set east_space [expr {$core_ux - $pair_x(3) - $pair_width}]
-if {$west_space < 15.0 || $east_space < 15.0} {
+if {$west_space < 15.0 || $east_space < $::floorplan_channel - 1.0} {
   error [format "macro_place: %.1f um west and %.1f um east of the SRAM rows, outline too narrow" \
     $west_space $east_space]
 }
@@ -105,12 +108,13 @@ foreach bank [array names bank_inst] {
   create_blockage -region [list $lx $ly $ux $uy]
 }
 
-# Channels stay half empty for the bank request and data registers and their wiring.
+# The channel between the two west pairs stays half empty for the bank request and data
+# registers and their wiring.
 # The blockage keeps 0.5 um clear of the row ends inside the halo, because the detailed
 # placer counts the end caps under a partial blockage as placed outside the rows.
 set inset [expr {$::floorplan_macro_halo + 0.5}]
 foreach row {0 1} {
-  foreach slot {1 5} {
+  foreach slot {1} {
     set lx [expr {$slot_x($slot) + $macro_width + $inset}]
     set ux [expr {$slot_x([expr {$slot + 1}]) - $inset}]
     create_blockage -region [list $lx $row_y($row) $ux [expr {$row_y($row) + $macro_height}]] \

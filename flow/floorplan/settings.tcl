@@ -22,10 +22,10 @@ set ::floorplan_sram_master fakeram7_256x32
 set ::floorplan_channel 10.0
 set ::floorplan_macro_halo 1.0
 
-# Centre gap of both rows. Its east edge stands just east of the die centre, so the
-# rows sit west of centre and the east end, which holds the crossbar and the result
-# and response registers, is free over the full height. The south pins fill the gap
-# with the clocks and resets at its east end, on the die centre.
+# Centre gap of both rows. Its east edge stands just east of the die centre. The south
+# pins fill the gap with the clocks and resets at its east end, on the die centre. The
+# east pair stands one channel from the east edge, and the opening between it and the
+# third pair holds the crossbar and the result and response registers.
 set ::floorplan_centre_gap 27.0
 set ::floorplan_centre_gap_east 2.5
 

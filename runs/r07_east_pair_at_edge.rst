@@ -1,0 +1,69 @@
+East SRAM pair at the east edge
+===============================
+
+Global route of the balanced-tree run (r06, floorplan of r03) did not converge. At the fifth congestion iteration
+the router's report held 6,733 overflowing horizontal gcell edges of capacity 6, which over a macro is M6 alone, all in
+the column of the east pair (x 120 to 140 um) and heaviest beside and over the macros. After ten iterations it began
+taking the double-spacing rule off clock nets one at a time and restarting its ten iterations for each, at about
+25 minutes a round, so the run was stopped before detailed routing.
+
+Cause
+-----
+
+Counted on the database after the tree, 2,096 signal nets have pins on both sides of that column (x below 121 um
+and above 139 um): bank read data and request wiring of the banks beside it, crossbar and response logic spread from
+the centre to the east end, and the logic between them. In the band between the rows every horizontal layer
+carries them, but in the rows only M6 runs over the macros, so every net that the router bends over the east pair
+competes for six tracks a gcell. With the pair beside the free east end, that end is exactly where the crossbar and
+result registers go, so the traffic could not avoid the pair.
+
+Fix
+---
+
+The east pair of each row now stands one channel (10 um) from the east edge, and the 46 um that used to lie east of
+it opens between the third and fourth pairs. The crossbar and result logic fill that opening, with the full layer
+stack above them, and only the response wires to the east pins pass the east pair, inside the band. The channel
+blockage that sat between the third and fourth pairs is dropped with it. Both figures below come from global route
+with three congestion iterations on the global placement of the frozen netlist, with the stock layer adjustments
+(make route-estimate, 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - total overflow
+     - usage
+   * - east pair beside the east end (r03)
+     - 243
+     - 76
+     - 1,290
+     - 99
+     - 782
+     - 45
+     - 2,535
+     - 49.0%
+   * - east pair one channel from the east edge
+     - 31
+     - 180
+     - 229
+     - 175
+     - 394
+     - 121
+     - 1,130
+     - 50.4%
+
+The overflow that is left sits over the third pair (x 100 to 112 um) and over the new east pair (x 150 to 160 um), a
+few tens of edges a 10 um bin against several hundred before. Vertical overflow on M3 and M5 rose from 175 to 355.
+
+To keep the router from restarting its iterations for each clock net, the double-spacing rule is taken off every
+net before global route (pre_global_route.tcl). The check of the floorplan (scripts/check_floorplan.py) now wants the
+east pair one channel from the edge and an opening of at least 40 um after the third pair. It fails on the old
+floorplan's placed database.
+
+Not tried: partial blockages over the channels beside the third pair, and other layer adjustments.
