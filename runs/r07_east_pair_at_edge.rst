@@ -67,3 +67,19 @@ east pair one channel from the edge and an opening of at least 40 um after the t
 floorplan's placed database.
 
 Not tried: partial blockages over the channels beside the third pair, and other layer adjustments.
+
+Clock tree and global route on this floorplan
+---------------------------------------------
+
+The same flow as r06 (make cts, then global route with ten iterations, 5 and 12 threads) ran on this floorplan.
+Balancing took six rounds and 364 gate delay buffers, from branch means of 360 to 488 ps to 477 to 494 ps at the slow
+corner. Hold repair fixed 4,782 endpoints (worst -89 ps before repair). After the tree, on placement parasitics,
+setup is +7.4 ps and hold +13.7 ps, with 64,789 instances (59,877 standard cells, 18.7% SLVT, none banned). The SRAM
+clocks came out up to 86 ps early (bank 13) and 77 ps late (bank 7) against their aim. The early run of sign-off on
+this database passes sdc, constrained, exceptions and the tap rule, and the four-state reset check passes on its
+netlist.
+
+Global route after the tree ended its ten iterations with 874 overflowing gcell edges (M2 40, M3 85, M4 171, M5 192,
+M6 292, M7 94), against about 1,600 at the fifth iteration. Repair on the global-route parasitics then found 610 slew
+and 2 capacitance violations and inserted 1,183 buffers, which took 18 minutes. Detailed routing starts from there with
+the overflow left to it.

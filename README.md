@@ -6,61 +6,70 @@ Grimma-TLU is a 32-lane table-lookup gather unit for a camera SoC's vision DSP. 
 and replay the rest. Tables are filled from a 128-bit AXI4-Stream, and an APB port holds the mode and the counters.
 It is one flat hard macro on ASAP7 at 800 MHz, built with a yield-approved subset of the cell library.
 
-![placed layout, global placement](runs/layout.png)
+![placed layout with the clock tree](runs/layout.png)
 
 ## Targets and results
 
-The figures come from the runs recorded in runs/ on the design of commit 3cb8f12 (RTL and bench) with the flow of
-this commit. The SRAM has only a typical-corner view, so every timing figure through a bank is an estimate.
+The RTL is frozen (commit f0af422): 48,297 standard cells of 6,920 um2 and 16 SRAM macros at synthesis, and a die of
+184.896 x 154.170 um (46.3% starting utilization at 1.2:1), as the specification's Floorplan section derives. The
+figures come from the runs recorded in runs/ on that RTL with the flow of this commit unless a row says otherwise.
+The SRAM has only a typical-corner view, so every timing figure through a bank is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| peak lookup rate | at least 25.6 G lookups/s | 25.6 | bench, workload run |
-| conflict-free latency | at most 10 cycles | 8 | bench, workload run (fill streaming included) |
-| core clock at SS, 0.63 V, 100 C | 1.25 ns, 35 ps setup uncertainty | met after detailed placement, worst +206.8 ps (ideal clocks, estimate) | runs/r04 |
-| replay loop in one cycle | 1.25 ns | +436.4 ps slack after placement | runs/r04 |
-| synthesized instances | at most 100,000 (planned 50,000) | 48,293 | runs/r04 |
-| placed instances | about 50,000 | 56,330 with 4,896 taps | runs/r04 |
-| banned cells | 0 on every netlist | 0 (synthesis, placement) | scripts/cell_report.py |
-| SLVT share | at most 25% | 20.5% synthesis, 19.1% placement | scripts/cell_report.py |
-| outline | 1.2:1 from 46% starting utilization | 184.9 x 154.2 um die, 46.3% | scripts/check_floorplan.py |
-| scan | 8 chains | 8 chains of 1,001 or 1,002 flops; shift simulation passes on the placed netlist | scripts/scan_shift_sim.py |
-| line and branch coverage | 90% each | 98.8% and 98.5% | signoff coverage |
+| peak lookup rate | at least 25.6 G lookups/s | 25.6 | signoff bench, workload run |
+| conflict-free latency | at most 10 cycles | 8 | signoff bench, workload run |
+| core clock at SS, 0.63 V, 100 C | 1.25 ns, 35 ps setup uncertainty | +7.4 ps after the clock tree (placement parasitics, estimate) | runs/r07 |
+| hold at SS and FF | 8 ps uncertainty | +13.7 ps after the clock tree (placement parasitics, 15 ps repair margin) | runs/r07 |
+| synthesized instances | at most 100,000 (planned 50,000) | 48,313 | runs/r06 |
+| instances after the clock tree | about 50,000 | 64,789 (59,877 standard, 4,896 taps, 16 SRAMs) | runs/r07 |
+| banned cells | 0 on every netlist | 0 (synthesis, placement, clock tree) | scripts/cell_report.py |
+| SLVT share | at most 25% | 23.0% synthesis, 21.5% placement, 18.7% after the tree | scripts/cell_report.py |
+| outline | 1.2:1 from 46% starting utilization, fixed at RTL freeze | 184.896 x 154.170 um die, 46.3% | scripts/check_floorplan.py |
+| scan | 8 chains | 8 chains of 1,001 or 1,002 flops, stitched by clock branch | scripts/scan_shift_sim.py |
+| line and branch coverage | 90% each | 99.5% and 99.4% | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (1 set aside), 19 of 20 | signoff mutants |
-| hold at SS and FF, routing, DRC, LVS, IR drop, power | sign-off | not run: no clock tree or routing yet | |
+| global route overflow | none | 874 gcell edges after ten iterations, left to the detailed router | runs/r07 |
+| routing, DRC, LVS, IR drop, power, signed-off timing | sign-off | not yet: detailed routing of this placement was running when this commit landed | |
 
 ## Status
 
-Not signed off. Closed: specification, reference model, protocol models, RTL, testbench with coverage and mutants,
-approved cell list with its report, constraints for func and shift, floorplan, pins, power grid straps, M7
-reservation, scan chains, and placement at 800 MHz with no setup violation. Open: the clock tree (the first try ran
-out of hold buffers on scan paths, runs/r05), routing (global
-route of the placed design still overflows about 1,700 gcell edges, mostly horizontal over the east SRAM pair), GDS,
-the hand-off views and every sign-off check that needs a routed database. signoff/pending lists each with its figure.
+Not signed off. Closed: specification, reference model, protocol models, frozen RTL, testbench with coverage and
+mutants, approved cell list with its report, constraints for func and shift, floorplan with the frozen outline, pins,
+power grid straps, M7 reservation, scan chains, placement and the clock tree at 800 MHz with setup and hold met on
+placement parasitics. The balanced tree (runs/r06) and the move of the east SRAM pair to the east edge (runs/r07)
+took the design through global route. Open: detailed routing, GDS, the hand-off views and every sign-off check that
+needs a routed database. signoff/pending lists each with its figure.
 
-Known weaknesses, none yet covered by a test:
+Known weaknesses:
 
-- Two mutants survive the bench: bank 7's data register loading on a cycle it was not read (no port can see it),
-  and an early drop of the MODE handshake request during core reset, which only changes wait states that the
-  interface leaves free.
+- Two mutants survive the bench, and no behaviour that the specification fixes can see either one: bank 7's data
+  register loading on a cycle it was not read (its value is only used after a read, when it is the same), and an
+  early drop of the MODE handshake request (it only shortens wait states that the interface leaves free).
 - A core reset shorter than one pclk cycle, landing in the last two pclk cycles of a core register read, can reload
-  the read word while the APB side samples it (Grimma-TLU specification, Known limitation).
-- The shift simulation has run on the placed netlist only, before the clock tree.
+  the read word while the APB side samples it (Grimma-TLU specification, Known limitation). No test covers it.
+- At power-up the core relies on an order of the resets: rst_n must stay low until presetn has been low for three
+  pclk cycles. The four-state reset check (scripts/reset_xcheck.py) fails with rst_n released after 16 clk cycles,
+  and the interface states the rule (Grimma-TLU interface, Resets). The RTL does not guard it.
+- The SRAM clocks miss their aim after the tree by up to 86 ps, early or late (runs/r06, runs/r07); hold
+  repair covers it.
 
 ## Use
 
 The project needs OpenROAD-flow-scripts ($FLOW_HOME, platform asap7), Yosys with read_slang, OpenROAD, Verilator,
-Icarus Verilog, Python 3 and the `signoff` command, which is the project's sign-off. `make model` also needs rumur
+Icarus Verilog 13 or later (version 12 leaves the cell models' delayed nets undriven, and the reset check
+refuses it), Python 3 and the `signoff` command, which is the project's sign-off. `make model` also needs rumur
 (Debian package).
 
 The test command, which CI runs on every landing:
 
     make ci
 
-It runs the reference model's unit tests, `signoff run signoff/grimma_tlu.toml --only lock,design,bench,mutants`,
+It runs the reference model's unit tests, `signoff run signoff/grimma_tlu.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement with the banned-cell and Vt report, the floorplan check on the placed database,
-each own check on its planted bad input, and `signoff run --early` on the placed database. It took 22 minutes on a fresh
-clone of this commit's parent with an empty HOME.
+each own check on its planted bad input, and `signoff run --early` on the placed database. The function checks alone
+took 30 minutes at three threads on this commit's RTL; the whole of `make ci` was last timed at 22 minutes, before
+coverage joined it.
 
 | command | what it does |
 |---|---|
@@ -68,6 +77,8 @@ clone of this commit's parent with an empty HOME.
 | `make signoff` | rebuild to GDS and run the whole sign-off |
 | `make model` | Murphi models of the replay pipeline and the APB-to-core handshake (outside CI) |
 | `make layout-image` | runs/layout.png from the placed database |
+| `make route-estimate` | global route of the global placement with a congestion report, to judge a floorplan |
+| `make views` | hand-off views from the routed database: GDS, abstract, timing model for each corner, netlist, SPEF, SDC |
 
 ## Layout of the repository
 
@@ -78,7 +89,7 @@ clone of this commit's parent with an empty HOME.
 | model/ | Python reference model and its tests, Murphi models |
 | doc/ | specification, interface, design review table, integration notes |
 | flow/ | ORFS configuration, constraints, synthesis and floorplan hooks |
-| scripts/ | own checks (cell list and Vt report, floorplan, M7 reservation) |
+| scripts/ | own checks (cell list and Vt report, floorplan, M7 reservation, scan shift, four-state reset) |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table and records |
 | tests/cases/ | bad inputs for the own checks and the bench's port faults |
