@@ -84,3 +84,8 @@ export HOLD_SLACK_MARGIN = 15
 # and leaves the rest to the detailed router (runs/r07).
 export PRE_GLOBAL_ROUTE_TCL = $(GRIMMA_ROOT)/flow/scripts/pre_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# Repair on global-route parasitics inserted 1,183 buffers for 610 slew violations in 18 minutes, and its
+# incremental reroute had not ended 25 minutes later, so the stage routes only (runs/r07). Slew is judged again
+# on the extracted layout.
+export SKIP_INCREMENTAL_REPAIR = 1

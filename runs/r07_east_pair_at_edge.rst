@@ -81,5 +81,9 @@ netlist.
 
 Global route after the tree ended its ten iterations with 874 overflowing gcell edges (M2 40, M3 85, M4 171, M5 192,
 M6 292, M7 94), against about 1,600 at the fifth iteration. Repair on the global-route parasitics then found 610 slew
-and 2 capacitance violations and inserted 1,183 buffers, which took 18 minutes. Detailed routing starts from there with
-the overflow left to it.
+and 2 capacitance violations and inserted 1,183 buffers, which took 18 minutes, and the incremental reroute after it
+had not ended 25 minutes later, so that run was stopped. The stage now routes only (SKIP_INCREMENTAL_REPAIR). Its
+remaining incremental calls around power recovery then stopped it on the overflow (GRT-0116), and with
+-allow_congestion added they dropped the routes, so that the parasitic estimate after them failed (EST-0005). Since
+no net changes between those calls with repair and power recovery off, pre_global_route.tcl now skips them.
+Detailed routing starts from the ten-iteration result with the overflow left to it.

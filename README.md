@@ -67,9 +67,9 @@ The test command, which CI runs on every landing:
 
 It runs the reference model's unit tests, `signoff run signoff/grimma_tlu.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement with the banned-cell and Vt report, the floorplan check on the placed database,
-each own check on its planted bad input, and `signoff run --early` on the placed database. The function checks alone
-took 30 minutes at three threads on this commit's RTL; the whole of `make ci` was last timed at 22 minutes, before
-coverage joined it.
+each own check on its planted bad input, and `signoff run --early` on the placed database. It passed in 40 minutes
+on a fresh clone of commit 71704e6 with an empty HOME, at three threads for the flow and for sign-off
+(FLOW_CORES=3 SIGNOFF_CORES=3).
 
 | command | what it does |
 |---|---|
