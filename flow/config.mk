@@ -89,3 +89,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # incremental reroute had not ended 25 minutes later, so the stage routes only (runs/r07). Slew is judged again
 # on the extracted layout.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Antenna repair after global route found nothing (the kit has no diode cell) and left the stage without routes
+# for the parasitic estimate after it (EST-0005), so it is skipped here. The router's own antenna handling and the
+# check after detailed routing remain.
+export SKIP_ANTENNA_REPAIR = 1

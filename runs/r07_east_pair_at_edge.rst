@@ -85,5 +85,8 @@ and 2 capacitance violations and inserted 1,183 buffers, which took 18 minutes, 
 had not ended 25 minutes later, so that run was stopped. The stage now routes only (SKIP_INCREMENTAL_REPAIR). Its
 remaining incremental calls around power recovery then stopped it on the overflow (GRT-0116), and with
 -allow_congestion added they dropped the routes, so that the parasitic estimate after them failed (EST-0005). Since
-no net changes between those calls with repair and power recovery off, pre_global_route.tcl now skips them.
-Detailed routing starts from the ten-iteration result with the overflow left to it.
+no net changes between those calls with repair and power recovery off, pre_global_route.tcl now skips them. The
+antenna repair after them found no violation (the kit has no diode cell) and again left no routes for the estimate
+(EST-0005), so it is skipped at this stage too (SKIP_ANTENNA_REPAIR); the check after detailed routing remains.
+Detailed routing starts from the ten-iteration result with the overflow left to it. Each of these attempts cost the
+twelve minutes of the ten congestion iterations again.
