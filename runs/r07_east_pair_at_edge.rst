@@ -90,3 +90,18 @@ antenna repair after them found no violation (the kit has no diode cell) and aga
 (EST-0005), so it is skipped at this stage too (SKIP_ANTENNA_REPAIR); the check after detailed routing remains.
 Detailed routing starts from the ten-iteration result with the overflow left to it. Each of these attempts cost the
 twelve minutes of the ten congestion iterations again.
+
+Detailed routing
+----------------
+
+Detailed routing (do-route, 14 threads, 24 to 31 GB) started from that global route. The router's violation count
+after each optimization iteration::
+
+    iteration   0       1       2       3     4     5     6
+    violations  36,828  12,221  10,507  824   354   277   273
+    minutes     20      27      18      10    3     3     3
+
+It was still in its seventh iteration, at about 270 violations, when this record was written, and had written no
+database yet. So there is no routed database, GDS or sign-off run of this placement. The slowing after the fourth
+iteration points at a few places that the router cannot clear; which ones was not looked at. Timing after global
+route was not repaired (SKIP_INCREMENTAL_REPAIR), so post-route setup and hold are not known either.

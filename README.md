@@ -30,7 +30,8 @@ The SRAM has only a typical-corner view, so every timing figure through a bank i
 | line and branch coverage | 90% each | 99.5% and 99.4% | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (1 set aside), 19 of 20 | signoff mutants |
 | global route overflow | none | 874 gcell edges after ten iterations, left to the detailed router | runs/r07 |
-| routing, DRC, LVS, IR drop, power, signed-off timing | sign-off | not yet: detailed routing of this placement was running when this commit landed | |
+| detailed routing | no violation | 273 router violations after seven iterations (from 36,828), still running when this commit landed | runs/r07 |
+| DRC, LVS, IR drop, power, signed-off timing | sign-off | not run: no routed database yet | |
 
 ## Status
 
