@@ -92,32 +92,10 @@ proc add_supply_stack {swire x y bottom top} {
   }
 }
 
-# pdngen's stacks (cuts V2 to V7, with their pads on M3 to M7) give way to the stacks
-# below. The grid has no straps on M3 to M7, so everything there belongs to a stack.
+# pdngen's stacks give way to the stacks below (pdn_stacks.tcl)
+source [file join [file dirname [info script]] pdn_stacks.tcl]
+set removed [remove_pdngen_stack_parts $block]
 set m2_level [[$tech findLayer M2] getRoutingLevel]
-set m7_level [[$tech findLayer M7] getRoutingLevel]
-set removed 0
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} {
-          set via [$box getBlockVia]
-        }
-        set level [[$via getBottomLayer] getRoutingLevel]
-        set stack_part [expr {$level >= $m2_level && $level <= $m7_level}]
-      } else {
-        set level [[$box getTechLayer] getRoutingLevel]
-        set stack_part [expr {$level > $m2_level && $level <= $m7_level}]
-      }
-      if {$stack_part} {
-        odb::dbSBox_destroy $box
-        incr removed
-      }
-    }
-  }
-}
 puts "Supply stacks: $removed pdngen vias and pads removed"
 
 # Supply shapes of each net by layer
