@@ -59,7 +59,7 @@ bad-inputs:
 
 # Detailed routing, the post-route repair, the finishing steps and GDS, the own checks, the views, then sign-off
 signoff: route eco final place-checks route-checks views
-	signoff run $(CONFIG) -D work=$(FLOW_WORK) -j $(SIGNOFF_CORES)
+	signoff run $(CONFIG) -D work=$(FLOW_WORK) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # runs/layout.png, the routed design
 LAYOUT_ODB ?= $(FINAL_ODB)

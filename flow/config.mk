@@ -99,7 +99,6 @@ export SKIP_ANTENNA_REPAIR = 1
 # (runs/r07). The router stops after iteration 20; what is left goes to the post-route stage and signoff/pending.
 export DETAILED_ROUTE_END_ITERATION = 20
 
-# Post-route repair (flow.mk, target eco). Its detailed routing leaves routed nets alone for the first three
-# iterations, and the later ones took about ten minutes each on a few stubborn tiles in the main run, so it stops
-# after iteration 8.
-export ECO_ROUTE_END_ITERATION = 8
+# Post-route repair (flow.mk, target eco). Its detailed routing routes the whole block again (flow/scripts/
+# eco_route.tcl), so it stops where the main run does.
+export ECO_ROUTE_END_ITERATION = 20

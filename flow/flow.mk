@@ -84,16 +84,18 @@ route-estimate:
 	  openroad -exit -no_splash -threads 4 flow/scripts/route_estimate.tcl | tee build/route_estimate/route_estimate.log
 
 # Post-route repair (flow/scripts/eco_route.tcl): one session extracts the routed database, a second repairs on
-# that extraction and routes the changed nets, and the result replaces 5_2_route.odb, the input of the flow's fill
-# and finishing steps. The router's own database is kept as 5_2_route_pre_eco.odb. The stamp holds the checksum of
-# the repaired database, so the stage runs again only when detailed routing has written a new one.
+# that extraction and removes the changed nets' wires (5_4_eco_repaired.odb), a third routes them, and the result
+# replaces 5_2_route.odb, the input of the flow's fill and finishing steps. The router's own database is kept as
+# 5_2_route_pre_eco.odb. The stamp holds the checksum of the repaired database, so the stage runs again only when
+# detailed routing has written a new one.
 ECO_STAMP := $(FLOW_RESULTS)/5_4_eco.sha1
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl
 eco: cell-list
 	if test -s $(ECO_STAMP) && sha1sum --quiet -c $(ECO_STAMP); then echo "eco: already applied"; else \
 	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_pre_eco.odb && \
 	  ECO_PHASE=extract ECO_INPUT=5_2_route_pre_eco.odb ECO_OUTPUT=none $(ORFS_RUN) RUN_LOG_NAME_STEM=5_4_eco_extract && \
-	  ECO_PHASE=repair ECO_INPUT=5_2_route_pre_eco.odb ECO_OUTPUT=5_2_route.odb $(ORFS_RUN) RUN_LOG_NAME_STEM=5_4_eco_repair && \
+	  ECO_PHASE=repair ECO_INPUT=5_2_route_pre_eco.odb ECO_OUTPUT=5_4_eco_repaired.odb $(ORFS_RUN) RUN_LOG_NAME_STEM=5_4_eco_repair && \
+	  ECO_PHASE=route ECO_INPUT=5_4_eco_repaired.odb ECO_OUTPUT=5_2_route.odb $(ORFS_RUN) RUN_LOG_NAME_STEM=5_4_eco_route && \
 	  sha1sum $(FLOW_RESULTS)/5_2_route.odb > $(ECO_STAMP); fi
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(CELL_REPORT) $(FLOW_RESULTS)/5_route.odb

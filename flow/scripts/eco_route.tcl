@@ -1,12 +1,15 @@
 # Post-route repair on the routed database: slew and capacitance, setup and hold on extracted parasitics at both
-# corners, then legalisation and incremental routing of the nets that changed. Run through ORFS's "run" target
-# (flow.mk, target eco), which gives it the flow's variables. ECO_INPUT and ECO_OUTPUT are names in RESULTS_DIR.
+# corners, then legalisation and routing of the nets that changed. Run through ORFS's "run" target (flow.mk,
+# target eco), which gives it the flow's variables, in three sessions (ECO_PHASE): extract, repair and route.
+# ECO_INPUT and ECO_OUTPUT are names in RESULTS_DIR. The repair session writes its database (ECO_OUTPUT) with the
+# changed nets' wires removed; the route session reads it (ECO_INPUT) and writes the routed result.
 #
 # The global-route stage skips timing repair (runs/r07), so this stage is where post-route timing is closed. Each
 # figure is printed before and after with the prefix "eco:", and the script stops with an error when a step
 # reports one, so a failed repair never writes a database.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_touchup.tcl]
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
 set ::clock_tree_built 1
 source $::env(GRIMMA_SDC_FILE)
@@ -42,10 +45,51 @@ proc eco_report {when} {
     [sta::max_capacitance_violation_count]"
 }
 
+# Routing of the changed nets. The incremental global route (global_route -start_incremental and -end_incremental
+# around the repair) had not ended after 48 minutes for 6,761 changed nets with two congestion iterations, or after
+# 25 minutes with the default 50, on this design's overflow (runs/r08): with overflow left, it adds every net through
+# the overflowing edges and routes again. A plain global route routes only the nets that have no wires, around the
+# wires of all others, in two minutes, and the other nets keep the guides of the main global route. The detailed
+# router reads the kept wires but rips up every net in its first iteration, so it routes the whole block again
+# within those guides; with the kept nets' guides removed it could not reroute them and left 46,000 violations
+# at 60% of that iteration.
+proc eco_route {} {
+  set block [ord::get_db_block]
+  global_route -allow_congestion -congestion_iterations 3 -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+  # Detailed routing with the flow's own arguments and the stage's own iteration count
+  set additional_args ""
+  append_env_var additional_args dbProcessNode -db_process_node 1
+  append_env_var additional_args OR_SEED -or_seed 1
+  append_env_var additional_args OR_K -or_k 1
+  append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var additional_args ECO_ROUTE_END_ITERATION -droute_end_iter 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1 {*}$additional_args
+
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets after the repair"
+  }
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+
+  eco_extract eco_after
+  eco_report after
+}
+
 if {$::env(ECO_PHASE) eq "extract"} {
   eco_extract eco_before
   eco_report before
   exit
+}
+if {$::env(ECO_PHASE) eq "route"} {
+  eco_route
+  exit
+}
+if {$::env(ECO_PHASE) ne "repair"} {
+  error "eco: unknown ECO_PHASE '$::env(ECO_PHASE)'"
 }
 eco_read_spef $::env(RESULTS_DIR)/eco_before.spef
 eco_report before
@@ -74,11 +118,16 @@ proc eco_snapshot {block} {
 }
 lassign [eco_snapshot $block] places_before pins_before
 
-# Repair. The global router's state is started before the edits so that it routes the changed nets afterwards.
-global_route -start_incremental
+# Ports and clock tree first, so that the repair times the clocks as they will be (eco_touchup.tcl): a buffer at each
+# port that meets logic, and a buffer halfway to each register more than 60 um from its leaf buffer.
+puts "eco: [eco_port_buffers $block BUFx4_ASAP7_75t_L] port buffers"
+puts "eco: [eco_clock_far_sinks $block [expr {60 * [$block getDbUnitsPerMicron]}] BUFx12_ASAP7_75t_L] far registers buffered"
+
+# Repair, then buffers in front of the hold misses that the resizer leaves, while 100 ps of setup slack remains
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
+puts "eco: [eco_hold_touchup $block BUFx2_ASAP7_75t_L 4 100e-12] hold buffers in front of endpoints"
 detailed_placement
 check_placement -verbose
 
@@ -111,26 +160,4 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $moved] instances new, resized or moved; wires of $touched nets removed for rerouting"
 
-# Without its own count the incremental update runs 50 congestion iterations over the whole overflow left by the
-# main global route, and had not ended after 25 minutes. Two leave the rest to the detailed router, as there.
-global_route -end_incremental -allow_congestion -congestion_iterations 2
-
-# Detailed routing with the flow's own arguments and the stage's own iteration count
-set additional_args ""
-append_env_var additional_args dbProcessNode -db_process_node 1
-append_env_var additional_args OR_SEED -or_seed 1
-append_env_var additional_args OR_K -or_k 1
-append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var additional_args ECO_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1 {*}$additional_args
-
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets after the repair"
-}
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
-
-eco_extract eco_after
-eco_report after

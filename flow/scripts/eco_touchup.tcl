@@ -1,0 +1,112 @@
+# Touch-ups on the routed database around the resizer's repair, sourced by eco_route.tcl: port buffers and clock
+# leaves before it, hold buffers after it. Parasitics come from the extraction; nets that change get the resizer's
+# wire-load estimate until the next extraction, so every figure printed here is an estimate, and sign-off judges
+# the result.
+
+proc eco_is_register {iterm} {
+  return [expr {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+
+# Registers far from the buffer that clocks them. The tree builder clusters a gate's registers as one tree, and a
+# register placed far from the rest of its gate's registers hangs on a leaf wire up to 116 um long, whose slew
+# broke sign-off's 60 ps at typical (runs/r08). Each such register gets a buffer of its own halfway along; other
+# leaves of the same gate were no nearer.
+proc eco_clock_far_sinks {block reach master} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {![eco_is_register $iterm]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance < $reach} {
+        continue
+      }
+      set location [list [expr {($x + $driver_x) / 2000.0}] [expr {($y + $driver_y) / 2000.0}]]
+      set name eco_clock_far_$count
+      insert_buffer -buffer_cell $master -load_pins [get_pins [$iterm getName]] -location $location \
+        -buffer_name $name -net_name ${name}_net
+      [$iterm getNet] setSigType CLOCK
+      puts [format "eco: %s clocked through %s, %.1f um from %s" [[$iterm getInst] getName] $name \
+        [expr {$distance / 1000.0}] [[$driver getInst] getName]]
+      incr count
+    }
+  }
+  return $count
+}
+
+# Ports that meet logic directly get a buffer of their own (sign-off's electrical check wants a buffer or pad at
+# each port that switches). The scan inputs added by scan insertion had none (runs/r08).
+proc eco_port_buffers {block master} {
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set name eco_port_buffer_$count
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -location [list [expr {$x / 1000.0}] \
+        [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
+    } else {
+      error "eco: output port [$bterm getName] is driven by logic, not a buffer"
+    }
+    puts "eco: port [$bterm getName] buffered by $name"
+    incr count
+  }
+  return $count
+}
+
+# Hold misses that repair_timing leaves (RSZ-0064: it stopped at -45 ps on scan hops between gated and free-running
+# branches, runs/r08). Each missing endpoint gets a buffer in front of it, a round at a time, while its setup slack
+# stays above the reserve. Output ports are left to the resizer.
+proc eco_hold_touchup {block master rounds reserve} {
+  set count 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    # Endpoints first: an edit invalidates the path ends
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {![$pin is_top_level_port]} {
+        lappend endpoints [sta::sta_to_db_pin $pin]
+      }
+    }
+    set missing [llength $endpoints]
+    set inserted 0
+    foreach iterm $endpoints {
+      set pin [get_pins [$iterm getName]]
+      if {[get_property $pin slack_max] < $reserve} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell $master -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name eco_hold_$count -net_name eco_hold_${count}_net
+      incr count
+      incr inserted
+    }
+    puts "eco: hold round $round, $missing endpoints miss, $inserted buffers inserted"
+    if {$inserted == 0} {
+      break
+    }
+  }
+  return $count
+}
