@@ -494,15 +494,20 @@ obstructs the rest of M7, and ``scripts/check_m7.py`` shows from the routed data
 them. All three take the tracks from the database's track grid.
 
 Power straps run only on M8 (horizontal) and M9 (vertical), and no strap runs on M3 to M7. Cells take power from M1 and
-M2 followpin rails through via stacks at the M9 crossings, and the stacks keep off the reserved M7 tracks. The SRAM M4
-supply stripes are joined by stacks to M8. The block's supply pins are its M9 straps. Static IR drop is held to 3% per
-rail.
+M2 followpin rails through via stacks at the M9 crossings, and the stacks keep off the reserved M7 tracks. Each
+crossing has one stack of single cuts from V2 to V8: the grid generator's own stacks are removed whole, since a cut
+of theirs left beside a stack's own broke the deck's V8 width and spacing rules (runs/r08, runs/r09). The SRAM M4
+supply stripes are joined by stacks to M8, and the SRAM grid's M8-M9 via arrays keep a cut pitch of 0.114 um. The
+block's supply pins are its M9 straps. Static IR drop is held to 3% per rail.
 
 Global route leaves some overflow over the SRAM rows, where only M6 runs horizontally, and the detailed router
 clears it. Timing is repaired twice. After the tree it is repaired on placement parasitics, and after detailed
-routing a stage of its own extracts the routed layout, repairs slew, capacitance, setup and hold at both corners on
-that extraction, and routes the changed nets again (make eco). The routed layout had 11,346 slew violations and
-missed setup by 103 ps and hold by 82 ps before that stage (runs/r08).
+routing a stage of its own (make eco) extracts the routed layout and repairs on that extraction at both corners:
+a buffer at each port that meets logic, a clock buffer for each register far from its leaf buffer, slew and
+capacitance, setup, hold, and buffers in front of the hold misses the resizer leaves. A plain global route then
+routes the changed nets around the others' wires, and the detailed router routes the block again within the kept
+guides. The routed layout had 11,346 slew violations and missed setup by 103 ps and hold by 82 ps before that stage
+(runs/r08); runs/r09 gives the figures after it.
 
 Main sizes and margins
 ======================

@@ -85,3 +85,12 @@ Runs
      - 20 router violations; 4,939 V8 markers in the grid
      - 160,840 with fill (59,877 standard cells)
      - r08_first_routed_database.rst
+   * - post-route repair stage and grid fix
+     - post-route repair; its detailed routing stopped at iteration 13
+     - +4.6 by the repair's own estimate (not judged)
+     - not judged
+     - -45.3 by the repair's own estimate, then 13 buffers (not judged)
+     - 3,938 around kept wires (says little)
+     - 300 router violations at iteration 13; grid fix: no judged DRC marker on 61 windows
+     - 6,698 instances new, resized or moved
+     - r09_post_route_repair.rst

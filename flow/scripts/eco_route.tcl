@@ -47,12 +47,12 @@ proc eco_report {when} {
 
 # Routing of the changed nets. The incremental global route (global_route -start_incremental and -end_incremental
 # around the repair) had not ended after 48 minutes for 6,761 changed nets with two congestion iterations, or after
-# 25 minutes with the default 50, on this design's overflow (runs/r08): with overflow left, it adds every net through
-# the overflowing edges and routes again. A plain global route routes only the nets that have no wires, around the
+# 25 minutes with the default 50, on this design's overflow (runs/r08): with overflow left, it also routes again the nets
+# that cross the overflowing edges. A plain global route routes only the nets that have no wires, around the
 # wires of all others, in two minutes, and the other nets keep the guides of the main global route. The detailed
-# router reads the kept wires but rips up every net in its first iteration, so it routes the whole block again
-# within those guides; with the kept nets' guides removed it could not reroute them and left 46,000 violations
-# at 60% of that iteration.
+# router then routes the whole block again within those guides (its track assignment takes every net's guides).
+# With the kept nets' guides removed it still worked through the whole block, and had 46,000 violations at 60% of
+# its first iteration (runs/r09).
 proc eco_route {} {
   set block [ord::get_db_block]
   global_route -allow_congestion -congestion_iterations 3 -verbose \

@@ -13,7 +13,9 @@ It is one flat hard macro on ASAP7 at 800 MHz, built with a yield-approved subse
 The RTL is frozen (commit f0af422): 48,297 standard cells of 6,920 um2 and 16 SRAM macros at synthesis, and a die of
 184.896 x 154.170 um (46.3% starting utilization at 1.2:1), as the specification's Floorplan section derives. The
 routed figures come from the first routed database (runs/r08) and the full sign-off run on it, made by make route and
-make final with the flow of commit d000877, before the post-route repair stage, which has not completed. The SRAM has only a typical-corner view, so
+make final with the flow of commit d000877, before the post-route repair stage, which has not yet ended in a
+database (runs/r09). The grid's V8 figures come from that database with the grid fix of commit a4dda5c applied to it
+(runs/r09). The SRAM has only a typical-corner view, so
 every timing, power and IR figure through a bank is an estimate.
 
 | target | limit | measured | run |
@@ -33,11 +35,11 @@ every timing, power and IR figure through a bank is an estimate.
 | global route overflow | none | 885 gcell edges after ten iterations, left to the detailed router | runs/r08 |
 | detailed routing | no violation | 20 router violations after iteration 20 (from 35,677), all at the east pair's pin edge | runs/r08, signoff routing |
 | reserved M7 tracks | no block wire or via | none on the routed database | scripts/check_m7.py, runs/r08 |
-| slew and capacitance | Liberty and SDC limits | 11,346 pins over the slew limit at SS before post-route repair | signoff electrical |
+| slew and capacitance | Liberty and SDC limits | 11,346 pins over the slew limit at SS before post-route repair; 4 scan inputs with no port buffer | signoff electrical |
 | port register skew | 62.5 ps from the mean | 103 ps on 8 of 2,646 (u_queue.write_select) | signoff clocks |
-| DRC | no class beyond a stock block's | 1,704 V8 spacing and 3,235 V8 width markers in the grid's M8-M9 vias | signoff drc |
+| DRC | no class beyond a stock block's | none beyond a stock block's on 61 of 304 windows, with the grid fix on r08's database (r08: 1,704 V8 spacing and 3,235 V8 width markers) | signoff drc, runs/r09 |
 | LVS | clean | 4 shorts (the router's) | signoff lvs |
-| static IR drop | 3% a rail | 1.47% (10.3 mV) on VDD, 0.71% on VSS at TT, 55.3 mW of which 36.9 mW in the SRAMs (estimate) | signoff ir, power |
+| static IR drop | 3% a rail | 1.49% (10.4 mV) on VDD, 0.73% on VSS at TT with the grid fix, 55.3 mW of which 36.9 mW in the SRAMs (estimate) | signoff ir, power, runs/r09 |
 | M8 and M9 only for power | no signal above M7 | 39,348 um of signal wire on M7, none above | signoff routing |
 
 ## Status
@@ -49,9 +51,13 @@ full sign-off run on it (runs/r08). On the routed database the scan shift simula
 and the M7 check pass, and sign-off passes equivalence, the RTL match, structure, crossings, placement, macros, grid,
 antenna, power, IR drop, corners, parasitics, the constraint checks, the bench on the final netlist and coverage.
 Open, each in signoff/pending with its figure: 20 router violations at the east pair's pin edge (and the 4 LVS shorts
-they make), the V8 markers of the power grid's M8-M9 via arrays, post-route timing and slew, port register skew and
-clock slew on a few pins, and the post-route repair stage, whose incremental global route did not end on this
-overflow. make views wrote the hand-off views from this database in 5 minutes: GDS, the abstract (184.896 x 154.17 um,
+they make), post-route timing and slew, the scan inputs' port buffers, port register skew and clock slew on a few
+pins, and the post-route repair stage. That stage now repairs in 11 minutes (with buffers at the scan inputs, clock
+buffers for the 16 registers far from their leaf, and hold buffers after the resizer) and its global route ends in
+under two minutes, but its detailed routing converged slowly and was stopped at 300 violations after iteration 13
+(runs/r09), so `make signoff` has still not run end to end. The power grid's V8 markers are gone: with the grid fix
+applied to r08's database, the DRC deck finds nothing beyond a stock block's, and grid, IR drop and power pass
+(runs/r09). make views wrote the hand-off views from this database in 5 minutes: GDS, the abstract (184.896 x 154.17 um,
 1,214 pins), a timing model for the slow and the fast corner (each from a session of its own; rsp_valid's clock to
 output is 871 ps slow and 502 ps fast at the smallest load), netlist, SPEF and SDC. No top has read them yet, and they
 come from the database before post-route repair.
@@ -71,10 +77,16 @@ Known weaknesses:
 - The replay loop met setup after the tree on placement parasitics but misses by 103 ps on the routed layout
   (runs/r08). The post-route repair brought its own estimate to +4.5 ps, which sign-off has not judged.
 - Hold repair after routing stops (RSZ-0064) at -45 ps on scan hops between a free-running and a gated clock branch,
-  such as g_bank[10].address[5] to the scan input of g_bank[9].write_data[2].
-- The post-route repair stage's incremental global route did not end on the overflow that global route leaves
-  (runs/r08), so `make signoff` does not complete yet. The sign-off figures here come from the routed database
-  before that stage, made with `make route` and `make final`.
+  such as g_bank[10].address[5] to the scan input of g_bank[9].write_data[2]. The buffers that the stage now puts in
+  front of such endpoints (13 on 4 endpoints in four rounds) left one endpoint missing by the repair's own estimate
+  (runs/r09); sign-off has not judged them.
+- The post-route repair stage's detailed routing, which routes the whole block again after the repair, fell to 300
+  violations by iteration 13 and took 20 to 34 minutes an iteration from there (runs/r09), so `make signoff` does
+  not complete within a session yet. The sign-off figures here come from the routed database before that stage,
+  made with `make route` and `make final`.
+- The 8 late port registers (u_queue.write_select) hang on leaves that the register tree feeds through 62 to 80 um
+  of wire from one buffer; the nearest leaf whose registers lie near the mean is 55 to 65 um from them, so moving
+  them there was left out of the repair. The skew stays open.
 
 ## Use
 
@@ -96,8 +108,8 @@ on a fresh clone of commit 71704e6 with an empty HOME, at three threads for the 
 | command | what it does |
 |---|---|
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | flow stages, each with the banned-cell and Vt report |
-| `make eco` | post-route repair on the routed database (see runs/r08: its incremental global route does not end yet) |
-| `make signoff` | route, post-route repair, finishing and GDS, the own checks, the views, then the whole sign-off |
+| `make eco` | post-route repair on the routed database: extraction, repair with port, clock and hold touch-ups, then routing again (runs/r09) |
+| `make signoff` | route, post-route repair, finishing and GDS, the own checks, the views, then the whole sign-off (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make model` | Murphi models of the replay pipeline and the APB-to-core handshake (outside CI) |
 | `make layout-image` | runs/layout.png from the placed database |
 | `make route-estimate` | global route of the global placement with a congestion report, to judge a floorplan |
