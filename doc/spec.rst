@@ -504,9 +504,8 @@ Global route leaves some overflow over the SRAM rows, where only M6 runs horizon
 clears it. Timing is repaired twice. After the tree it is repaired on placement parasitics, and after detailed
 routing a stage of its own (make eco) extracts the routed layout and repairs on that extraction at both corners:
 a buffer at each port that meets logic, a clock buffer for each register far from its leaf buffer, slew and
-capacitance, setup, hold, and buffers in front of the hold misses the resizer leaves. A plain global route then
-routes the changed nets around the others' wires, and the detailed router routes the block again within the kept
-guides. The routed layout had 11,346 slew violations and missed setup by 103 ps and hold by 82 ps before that stage
+capacitance, setup, hold, and buffers in front of the hold misses the resizer leaves. The stage then removes every
+signal wire and routes the repaired netlist globally and in detail as the main run does. The routed layout had 11,346 slew violations and missed setup by 103 ps and hold by 82 ps before that stage
 (runs/r08); runs/r09 gives the figures after it.
 
 Main sizes and margins

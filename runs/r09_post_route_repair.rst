@@ -59,7 +59,7 @@ At 14 threads (peak 33.5 GB)::
 Iteration 0 ended with nearly twice r08's count (35,677), iteration 1 below it (r08: 11,394), and from iteration 4
 on the count fell by a few percent an iteration, where r08's fell to 100 by iteration 9. The later iterations ran at
 little more than one thread for 10 to 34 minutes each. The router writes its violation report only at its end, so
-where the 300 lie is not known. Iteration 14 was still running at the session's end, when the run was stopped: no
+where the 300 lie is not known. Iteration 14 was running when the run was stopped to try the next step below: no
 repaired database exists, and make signoff has still not run end to end.
 
 Two differences from r08 may explain the slower convergence, and neither was tested: the router read the wires of
@@ -68,6 +68,12 @@ from a global route that counted those kept wires as used (its overflow report r
 for that reason). Next: remove every signal wire in the route session, so that its global route routes the whole
 repaired netlist on free resources (about 12 minutes in r08) and the detailed router starts from no wires, as in
 r08. That costs a full detailed routing (r08: 2 h 43 min), so the stage and sign-off need a session of their own.
+
+That next step was then started on the same repaired database and is now the stage's routing: every signal wire removed (53,616 nets), a full global route with the main run's ten congestion
+iterations (17.5 minutes, 1,352 overflowing edges against r08's 885 before the repair, 1,257 mm of wire), and
+detailed routing from no wires at 14 threads. Its first iteration tracked r08's count within 10% (10,271 against
+9,357 at 30% of the tiles, 19,509 against 17,997 at 70%) but ran about 1.6 times slower, and it was stopped at 70%
+of that iteration at the session's end. Whether it ends near r08's 20 violations is not known.
 
 The repair session was also tried with port registers far from the mean clock arrival moved to a free-running leaf
 near the mean. It moved 88 registers, among them u_queue.write_select, whose registers sign-off flags, each to a leaf 54 to

@@ -45,17 +45,25 @@ proc eco_report {when} {
     [sta::max_capacitance_violation_count]"
 }
 
-# Routing of the changed nets. The incremental global route (global_route -start_incremental and -end_incremental
-# around the repair) had not ended after 48 minutes for 6,761 changed nets with two congestion iterations, or after
-# 25 minutes with the default 50, on this design's overflow (runs/r08): with overflow left, it also routes again the nets
-# that cross the overflowing edges. A plain global route routes only the nets that have no wires, around the
-# wires of all others, in two minutes, and the other nets keep the guides of the main global route. The detailed
-# router then routes the whole block again within those guides (its track assignment takes every net's guides).
-# With the kept nets' guides removed it still worked through the whole block, and had 46,000 violations at 60% of
-# its first iteration (runs/r09).
+# Routing after the repair. The incremental global route (global_route -start_incremental and -end_incremental around
+# the repair) had not ended after 48 minutes for 6,761 changed nets with two congestion iterations, or after 25
+# minutes with the default 50, on this design's overflow (runs/r08). Keeping the unchanged nets' wires did not help
+# either: a plain global route of the nets without wires took two minutes, but the detailed router then worked
+# through the whole block again around the kept wires and fell only to 300 violations by iteration 13 (runs/r09).
+# So every signal wire goes, a full global route routes the repaired netlist (17.5 minutes, 1,352 overflowing
+# edges), and the detailed router starts from no wires, as the main run does; its first iteration tracked the main
+# run's violation count within 10% as far as it was run (runs/r09).
 proc eco_route {} {
   set block [ord::get_db_block]
-  global_route -allow_congestion -congestion_iterations 3 -verbose \
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: wires of all $destroyed remaining routed nets removed"
+  global_route -allow_congestion -congestion_iterations 10 -congestion_report_iter_step 5 -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
   # Detailed routing with the flow's own arguments and the stage's own iteration count

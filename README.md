@@ -55,7 +55,9 @@ they make), post-route timing and slew, the scan inputs' port buffers, port regi
 pins, and the post-route repair stage. That stage now repairs in 11 minutes (with buffers at the scan inputs, clock
 buffers for the 16 registers far from their leaf, and hold buffers after the resizer) and its global route ends in
 under two minutes, but its detailed routing converged slowly and was stopped at 300 violations after iteration 13
-(runs/r09), so `make signoff` has still not run end to end. The power grid's V8 markers are gone: with the grid fix
+(runs/r09), so `make signoff` has still not run end to end. The stage now removes every wire and routes the repaired
+netlist as the main run does; its first detailed-routing iteration tracked the main run's count, but it needs about
+three hours and was stopped at the session's end. The power grid's V8 markers are gone: with the grid fix
 applied to r08's database, the DRC deck finds nothing beyond a stock block's, and grid, IR drop and power pass
 (runs/r09). make views wrote the hand-off views from this database in 5 minutes: GDS, the abstract (184.896 x 154.17 um,
 1,214 pins), a timing model for the slow and the fast corner (each from a session of its own; rsp_valid's clock to
@@ -80,9 +82,9 @@ Known weaknesses:
   such as g_bank[10].address[5] to the scan input of g_bank[9].write_data[2]. The buffers that the stage now puts in
   front of such endpoints (13 on 4 endpoints in four rounds) left one endpoint missing by the repair's own estimate
   (runs/r09); sign-off has not judged them.
-- The post-route repair stage's detailed routing, which routes the whole block again after the repair, fell to 300
-  violations by iteration 13 and took 20 to 34 minutes an iteration from there (runs/r09), so `make signoff` does
-  not complete within a session yet. The sign-off figures here come from the routed database before that stage,
+- The post-route repair stage's detailed routing around the kept wires fell only to 300 violations by iteration 13,
+  at 20 to 34 minutes an iteration (runs/r09). The stage now routes the repaired netlist from no wires, which was run
+  only into its first iteration, so `make signoff` has not completed within a session yet. The sign-off figures here come from the routed database before that stage,
   made with `make route` and `make final`.
 - The 8 late port registers (u_queue.write_select) hang on leaves that the register tree feeds through 62 to 80 um
   of wire from one buffer; the nearest leaf whose registers lie near the mean is 55 to 65 um from them, so moving
