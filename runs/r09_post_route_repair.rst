@@ -72,8 +72,9 @@ r08. That costs a full detailed routing (r08: 2 h 43 min), so the stage and sign
 That next step was then started on the same repaired database and is now the stage's routing: every signal wire removed (53,616 nets), a full global route with the main run's ten congestion
 iterations (17.5 minutes, 1,352 overflowing edges against r08's 885 before the repair, 1,257 mm of wire), and
 detailed routing from no wires at 14 threads. Its first iteration tracked r08's count within 10% (10,271 against
-9,357 at 30% of the tiles, 19,509 against 17,997 at 70%) but ran about 1.6 times slower, and it was stopped at 70%
-of that iteration at the session's end. Whether it ends near r08's 20 violations is not known.
+9,357 at 30% of the tiles, 19,509 against 17,997 at 70%) and ended at 37,785 violations (r08: 35,677) in 29
+minutes (r08: 20). The run was then stopped at the session's end. Whether it ends near r08's 20 violations is not
+known.
 
 The repair session was also tried with port registers far from the mean clock arrival moved to a free-running leaf
 near the mean. It moved 88 registers, among them u_queue.write_select, whose registers sign-off flags, each to a leaf 54 to

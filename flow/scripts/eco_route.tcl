@@ -51,8 +51,8 @@ proc eco_report {when} {
 # either: a plain global route of the nets without wires took two minutes, but the detailed router then worked
 # through the whole block again around the kept wires and fell only to 300 violations by iteration 13 (runs/r09).
 # So every signal wire goes, a full global route routes the repaired netlist (17.5 minutes, 1,352 overflowing
-# edges), and the detailed router starts from no wires, as the main run does; its first iteration tracked the main
-# run's violation count within 10% as far as it was run (runs/r09).
+# edges), and the detailed router starts from no wires, as the main run does; its first iteration ended at 37,785
+# violations against the main run's 35,677, and no further iteration was run (runs/r09).
 proc eco_route {} {
   set block [ord::get_db_block]
   set destroyed 0

@@ -56,8 +56,8 @@ pins, and the post-route repair stage. That stage now repairs in 11 minutes (wit
 buffers for the 16 registers far from their leaf, and hold buffers after the resizer) and its global route ends in
 under two minutes, but its detailed routing converged slowly and was stopped at 300 violations after iteration 13
 (runs/r09), so `make signoff` has still not run end to end. The stage now removes every wire and routes the repaired
-netlist as the main run does; its first detailed-routing iteration tracked the main run's count, but it needs about
-three hours and was stopped at the session's end. The power grid's V8 markers are gone: with the grid fix
+netlist as the main run does; its first detailed-routing iteration ended at 37,785 violations (the main run's: 35,677),
+but the whole takes about three hours and was stopped at the session's end. The power grid's V8 markers are gone: with the grid fix
 applied to r08's database, the DRC deck finds nothing beyond a stock block's, and grid, IR drop and power pass
 (runs/r09). make views wrote the hand-off views from this database in 5 minutes: GDS, the abstract (184.896 x 154.17 um,
 1,214 pins), a timing model for the slow and the fast corner (each from a session of its own; rsp_valid's clock to
