@@ -1,5 +1,12 @@
 # Implementation flow (OpenROAD-flow-scripts on ASAP7), included by the top Makefile
 
+# A fresh checkout dates every source anew. Sources whose content is unchanged get back the date they had when the
+# kept build folder was made (scripts/keep_dates.py), so a stage runs again only when its inputs' content changes.
+KEEP_DATES := $(shell python3 scripts/keep_dates.py build/source_dates.json && echo done)
+ifneq ($(lastword $(KEEP_DATES)),done)
+  $(error scripts/keep_dates.py failed: $(KEEP_DATES))
+endif
+
 FLOW_CONFIG := flow/config.mk
 FLOW_WORK ?= $(CURDIR)/build/grimma_tlu
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/grimma_tlu/base
@@ -23,7 +30,7 @@ SYNTH_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
 PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 
-.PHONY: cell-list synth floorplan place placement cts grt route final route-estimate views eco
+.PHONY: cell-list synth floorplan place placement cts grt route final route-estimate grt-repair-trial views eco
 
 cell-list: $(CELL_LIST) $(DONT_USE_LIST)
 
@@ -82,6 +89,15 @@ route-estimate:
 	mkdir -p build/route_estimate
 	ESTIMATE_ODB=$(PLACED_ODB) ESTIMATE_REPORT=build/route_estimate/congestion.rpt ESTIMATE_ITERATIONS=3 \
 	  openroad -exit -no_splash -threads 4 flow/scripts/route_estimate.tcl | tee build/route_estimate/route_estimate.log
+
+# Trial of timing repair at the global-route stage (flow/scripts/post_global_route.tcl, not in the flow): the global
+# route step of the tree's database, in a folder of its own, with the repair and a second full global route after it
+GRT_TRIAL := $(CURDIR)/build/grt_trial
+grt-repair-trial: cell-list
+	test -s $(FLOW_RESULTS)/4_cts.odb
+	mkdir -p $(GRT_TRIAL)/results/asap7/grimma_tlu/base
+	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(GRT_TRIAL)/results/asap7/grimma_tlu/base/
+	$(ORFS) WORK_HOME=$(GRT_TRIAL) POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/scripts/post_global_route.tcl do-5_1_grt
 
 # Post-route repair (flow/scripts/eco_route.tcl): one session extracts the routed database, a second repairs on
 # that extraction and removes the changed nets' wires (5_4_eco_repaired.odb), a third routes them, and the result

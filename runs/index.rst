@@ -94,3 +94,12 @@ Runs
      - 300 router violations at iteration 13; grid fix: no judged DRC marker on 61 windows
      - 6,698 instances new, resized or moved
      - r09_post_route_repair.rst
+   * - post-route stage routed from no wires; trials at global route
+     - post-route detailed routing to iteration 16 at the session's end; trials: repair at global route, pin-edge blockages
+     - not judged; global-route repair trial: -123.5 after its second route (global-route parasitics)
+     - not judged
+     - not judged; global-route repair trial: -44.8
+     - 1,352 (post-route stage); trials at global placement: 1,130 committed, 882 with pin-edge strips
+     - 121 router violations at iteration 16 (r08: 22)
+     - as r09
+     - r10_post_route_routing.rst

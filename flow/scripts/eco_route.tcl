@@ -35,24 +35,14 @@ proc eco_read_spef {spef} {
   }
 }
 
-proc eco_report {when} {
-  puts "eco: $when, worst over both corners"
-  report_worst_slack -max -digits 1
-  report_tns -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -min -digits 1
-  puts "eco: $when slew violations [sta::max_slew_violation_count], capacitance violations\
-    [sta::max_capacitance_violation_count]"
-}
-
 # Routing after the repair. The incremental global route (global_route -start_incremental and -end_incremental around
 # the repair) had not ended after 48 minutes for 6,761 changed nets with two congestion iterations, or after 25
 # minutes with the default 50, on this design's overflow (runs/r08). Keeping the unchanged nets' wires did not help
 # either: a plain global route of the nets without wires took two minutes, but the detailed router then worked
 # through the whole block again around the kept wires and fell only to 300 violations by iteration 13 (runs/r09).
 # So every signal wire goes, a full global route routes the repaired netlist (17.5 minutes, 1,352 overflowing
-# edges), and the detailed router starts from no wires, as the main run does; its first iteration ended at 37,785
-# violations against the main run's 35,677, and no further iteration was run (runs/r09).
+# edges), and the detailed router starts from no wires, as the main run does. Its iterations fell from 37,785
+# violations to 121 by iteration 16, where the main run had 22, at up to 35 minutes an iteration (runs/r10).
 proc eco_route {} {
   set block [ord::get_db_block]
   set destroyed 0

@@ -1,7 +1,7 @@
-# Touch-ups on the routed database around the resizer's repair, sourced by eco_route.tcl: port buffers and clock
-# leaves before it, hold buffers after it. Parasitics come from the extraction; nets that change get the resizer's
-# wire-load estimate until the next extraction, so every figure printed here is an estimate, and sign-off judges
-# the result.
+# Touch-ups around the resizer's repair, sourced by eco_route.tcl and by the global-route trial (post_global_route.tcl):
+# port buffers and clock leaves before it, hold buffers after it. Nets that change get the resizer's wire-load
+# estimate until the next extraction or global route, so every figure printed here is an estimate, and sign-off
+# judges the result.
 
 proc eco_is_register {iterm} {
   return [expr {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
@@ -109,4 +109,15 @@ proc eco_hold_touchup {block master rounds reserve} {
     }
   }
   return $count
+}
+
+# Worst slack and violation counts over both corners, printed with a prefix that the logs are searched for
+proc eco_report {when {prefix eco}} {
+  puts "$prefix: $when, worst over both corners"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  puts "$prefix: $when slew violations [sta::max_slew_violation_count], capacitance violations\
+    [sta::max_capacitance_violation_count]"
 }

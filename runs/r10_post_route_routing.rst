@@ -1,0 +1,82 @@
+Post-route stage routed from no wires, and two trials at global route
+======================================================================
+
+This run takes r09's repaired database (the post-route stage's repair session, commit 1e8dcfb, on r08's routed
+database with the grid fix) through the stage's route session as commit e6ca260 has it: every signal wire removed,
+a full global route, and detailed routing from no wires to iteration 20, at 14 threads. Beside it, on the cores the
+router left free, two trials were judged at global route: timing repair at the global-route stage, and partial
+placement blockages in front of the pin edges that global route overflows most. ``make signoff`` did not start
+within the session, so no sign-off figure here is new: signoff/pending and runs/signoff.csv keep r08's.
+
+Route session
+-------------
+
+The global route repeated r09's figures exactly (16 min 46 s, 1,352 overflowing gcell edges after ten congestion
+iterations, 1,257 mm of wire). Detailed routing at 14 threads (peak 33.0 GB)::
+
+    iteration   0       1       2       3      4    5    6    7    8    9    10   11   12   13   14   15   16
+    violations  37,785  13,334  12,974  1,320  668  500  472  433  428  295  253  253  225  199  174  166  121
+    minutes     27      30      22      12     5    4    5    6    6    8    6    9    20   14   9    35   11
+
+r08's main run, from the same placement and tree without the repair, stood at 22 violations after iteration 16. The
+repaired netlist starts level with it and stays two to six times higher from iteration 6 on. From iteration 12 the
+router ran at about one thread for most of each iteration, on a few tiles; iteration 15 took 35 minutes. Where the
+violations lie is written only at the router's end.
+
+Trial: timing repair at the global-route stage
+----------------------------------------------
+
+The main run skips repair at the global-route stage (SKIP_INCREMENTAL_REPAIR), because the stock incremental
+global route after it never ended on this design's overflow (runs/r07), and so all post-route repair falls to a
+stage that must route the whole block again. flow/scripts/post_global_route.tcl tries the other order: repair on
+the global route's parasitics, then a second, full global route of the repaired netlist in the same session, so
+that detailed routing would run once on a repaired netlist. ``make grt-repair-trial`` runs it on the tree's database
+in build/grt_trial; it is not part of the flow. At one thread it took 1 h 47 min (pin access 33 minutes, each global
+route 17 and 11 minutes, repair_design 20, hold repair 21). The first attempt stopped with a division by zero in the
+detailed placer's legaliser at the first inserted buffer (SIGFPE in Opendp::pointOffMacro), since nothing had built
+its grid in that session; a detailed_placement call ahead of the repair, which moved nothing, cured it.
+
+Figures, all on global-route parasitics, worst over both corners::
+
+    before repair      setup -55.1 ps (TNS -506 ps)   hold -85.9 ps (TNS -1,614 ps)   4,280 slew violations
+    after repair and   setup -123.5 ps (TNS -275 ps)  hold -44.8 ps (TNS -500 ps)     836 slew violations
+    second route       overflow 953 gcell edges (first route: 885), 1,246 mm of wire
+
+The repair put buffers at the 4 bare scan inputs and behind the 16 far clock sinks, and repair_design resized 120
+cells and inserted 1,143 buffers in 596 nets, after which repair_timing found no setup violation. Hold repair started
+from 717 endpoints at -108 ps and stopped (RSZ-0064) at -67 ps on scan inputs such as read_cdc.read_data[23]/SI after
+51 buffers; 7 more went in front of endpoints. After the second route, setup missed by 123.5 ps, so the first repair
+did not hold once the repaired netlist was routed again, and slew violations remained. As tried, the order does not
+replace the post-route stage.
+
+Trial: placement blockages at the pin edges of the east opening
+---------------------------------------------------------------
+
+Global route's overflow in the main run lies almost all in two columns (runs/r08, congestion report): x 100 to
+120 um and x 140 to 160 um, in the height of both SRAM rows. Those are the east pin edge of the third pair (x 111.8 um)
+and the west pin edge of the east pair (x 158.0 um), which face each other across the 46 um opening that holds the
+crossbar. The congestion report names, for example, read data of banks 0, 2 and 4 at a horizontal edge over bank 5's macro,
+where only M6 runs horizontally (runs/r07). Two floorplans were tried, each from the frozen netlist through global placement
+and a three-iteration global route (``make place`` with a copy of flow/floorplan, then flow/scripts/route_estimate.tcl,
+4 threads each):
+
+====================================================================  ==============  ===========
+floorplan                                                             overflow edges  wire (mm)
+====================================================================  ==============  ===========
+as committed                                                          1,130           1,143
+A: 8 um strips at 50% density in front of both pin edges, both rows   882             1,125
+B: the whole opening at 60% density in the rows' height               1,616           1,144
+====================================================================  ==============  ===========
+
+The committed floorplan gave r07's figure again. A cut the overflow by 22% and the wire by 1.5%, but the two columns
+still hold most of it (M4 273 and M6 319 edges); B pushed cells west into the third pair's column and doubled the
+overflow there. A is a candidate for the next full run, not yet taken into the floorplan: it changes placement, so
+it needs the whole flow again, and it does not remove the bank data that crosses the macros on M6.
+
+Dates of sources
+----------------
+
+ORFS decides what to rebuild from file dates, and a fresh checkout dates every file anew, which would rebuild the
+whole flow of a kept build folder. scripts/keep_dates.py, which flow.mk runs before any target, keeps a manifest
+of each source file's checksum and date in the build folder and gives an unchanged file its recorded date back. It
+was seen to restore 83 dates in a fresh clone, and its --check mode to fail on a changed file.

@@ -52,12 +52,12 @@ and the M7 check pass, and sign-off passes equivalence, the RTL match, structure
 antenna, power, IR drop, corners, parasitics, the constraint checks, the bench on the final netlist and coverage.
 Open, each in signoff/pending with its figure: 20 router violations at the east pair's pin edge (and the 4 LVS shorts
 they make), post-route timing and slew, the scan inputs' port buffers, port register skew and clock slew on a few
-pins, and the post-route repair stage. That stage now repairs in 11 minutes (with buffers at the scan inputs, clock
-buffers for the 16 registers far from their leaf, and hold buffers after the resizer) and its global route ends in
-under two minutes, but its detailed routing converged slowly and was stopped at 300 violations after iteration 13
-(runs/r09), so `make signoff` has still not run end to end. The stage now removes every wire and routes the repaired
-netlist as the main run does; its first detailed-routing iteration ended at 37,785 violations (the main run's: 35,677),
-but the whole takes about three hours and was stopped at the session's end. The power grid's V8 markers are gone: with the grid fix
+pins, and the post-route repair stage. That stage repairs in 11 minutes (with buffers at the scan inputs, clock
+buffers for the 16 registers far from their leaf, and hold buffers after the resizer), then removes every wire and
+routes the repaired netlist again. Run in full for the first time (runs/r10), its global route took 17 minutes and its
+detailed routing fell from 37,785 violations to 121 by iteration 16, against r08's 22 there, at up to 35 minutes an
+iteration on a few tiles; it had not ended when the session's results were landed, so no repaired database has been
+judged and `make signoff` has still not run end to end. The power grid's V8 markers are gone: with the grid fix
 applied to r08's database, the DRC deck finds nothing beyond a stock block's, and grid, IR drop and power pass
 (runs/r09). make views wrote the hand-off views from this database in 5 minutes: GDS, the abstract (184.896 x 154.17 um,
 1,214 pins), a timing model for the slow and the fast corner (each from a session of its own; rsp_valid's clock to
@@ -82,10 +82,13 @@ Known weaknesses:
   such as g_bank[10].address[5] to the scan input of g_bank[9].write_data[2]. The buffers that the stage now puts in
   front of such endpoints (13 on 4 endpoints in four rounds) left one endpoint missing by the repair's own estimate
   (runs/r09); sign-off has not judged them.
-- The post-route repair stage's detailed routing around the kept wires fell only to 300 violations by iteration 13,
-  at 20 to 34 minutes an iteration (runs/r09). The stage now routes the repaired netlist from no wires, which was run
-  only into its first iteration, so `make signoff` has not completed within a session yet. The sign-off figures here come from the routed database before that stage,
-  made with `make route` and `make final`.
+- The post-route repair stage routes the whole block again, and on the repaired netlist its detailed routing
+  converges more slowly than the main run's (121 violations at iteration 16 against 22, runs/r10); with it, the flow
+  from the tree to sign-off needs more than one eight-hour session. Two ways out were judged at global route and
+  neither is in the flow yet: repair at the global-route stage missed setup by 123.5 ps once the repaired netlist
+  was routed again, and strips of 50% placement density in front of the pin edges of the east opening cut global
+  route's overflow at global placement from 1,130 to 882 edges (runs/r10). The sign-off figures here come from the
+  routed database before the post-route stage, made with `make route` and `make final`.
 - The 8 late port registers (u_queue.write_select) hang on leaves that the register tree feeds through 62 to 80 um
   of wire from one buffer; the nearest leaf whose registers lie near the mean is 55 to 65 um from them, so moving
   them there was left out of the repair. The skew stays open.
@@ -114,6 +117,7 @@ on a fresh clone of commit 71704e6 with an empty HOME, at three threads for the 
 | `make signoff` | route, post-route repair, finishing and GDS, the own checks, the views, then the whole sign-off (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make model` | Murphi models of the replay pipeline and the APB-to-core handshake (outside CI) |
 | `make layout-image` | runs/layout.png from the placed database |
+| `make grt-repair-trial` | trial of timing repair at the global-route stage, from the tree's database, in build/grt_trial (not part of the flow, runs/r10) |
 | `make route-estimate` | global route of the global placement with a congestion report, to judge a floorplan |
 | `make views` | hand-off views from the routed database: GDS, abstract, timing model for each corner, netlist, SPEF, SDC |
 
@@ -126,7 +130,7 @@ on a fresh clone of commit 71704e6 with an empty HOME, at three threads for the 
 | model/ | Python reference model and its tests, Murphi models |
 | doc/ | specification, interface, design review table, integration notes |
 | flow/ | ORFS configuration, constraints, synthesis and floorplan hooks |
-| scripts/ | own checks (cell list and Vt report, floorplan, M7 reservation, scan shift, four-state reset) |
+| scripts/ | own checks (cell list and Vt report, floorplan, M7 reservation, scan shift, four-state reset), and keep_dates.py, which gives unchanged sources their dates back so that make rebuilds by content |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table and records |
 | tests/cases/ | bad inputs for the own checks and the bench's port faults |
