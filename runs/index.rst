@@ -99,7 +99,7 @@ Runs
      - not judged; global-route repair trial: -123.5 after its second route (global-route parasitics)
      - not judged
      - not judged; global-route repair trial: -44.8
-     - 1,352 (post-route stage); trials at global placement: 1,130 committed, 882 with pin-edge strips
+     - 1,352 (post-route stage); trials: 1,130 committed and 882 with pin-edge strips at global placement, 911 and 752 after the tree
      - 121 router violations at iteration 16 (r08: 22)
      - as r09
      - r10_post_route_routing.rst

@@ -14,13 +14,15 @@ Route session
 The global route repeated r09's figures exactly (16 min 46 s, 1,352 overflowing gcell edges after ten congestion
 iterations, 1,257 mm of wire). Detailed routing at 14 threads (peak 33.0 GB)::
 
-    iteration   0       1       2       3      4    5    6    7    8    9    10   11   12   13   14   15   16
-    violations  37,785  13,334  12,974  1,320  668  500  472  433  428  295  253  253  225  199  174  166  121
-    minutes     27      30      22      12     5    4    5    6    6    8    6    9    20   14   9    35   11
+    iteration   0       1       2       3      4    5    6    7    8    9    10   11   12   13   14   15   16   17
+    violations  37,785  13,334  12,974  1,320  668  500  472  433  428  295  253  253  225  199  174  166  121  1,143
+    minutes     27      30      22      12     5    4    5    6    6    8    6    9    20   14   9    35   20   9
 
 r08's main run, from the same placement and tree without the repair, stood at 22 violations after iteration 16. The
 repaired netlist starts level with it and stays two to six times higher from iteration 6 on. From iteration 12 the
-router ran at about one thread for most of each iteration, on a few tiles; iteration 15 took 35 minutes. Where the
+router ran at about one thread for most of each iteration, on a few tiles; iteration 15 took 35 minutes. Iteration
+17 raised the count to 1,143 (r08 stayed at 22 there), and iteration 18 was at 90%
+with 500 after 29 minutes when this record was written; the run was left going to its iteration 20. Where the
 violations lie is written only at the router's end.
 
 Trial: timing repair at the global-route stage
@@ -70,8 +72,35 @@ B: the whole opening at 60% density in the rows' height               1,616     
 
 The committed floorplan gave r07's figure again. A cut the overflow by 22% and the wire by 1.5%, but the two columns
 still hold most of it (M4 273 and M6 319 edges); B pushed cells west into the third pair's column and doubled the
-overflow there. A is a candidate for the next full run, not yet taken into the floorplan: it changes placement, so
-it needs the whole flow again, and it does not remove the bank data that crosses the macros on M6.
+overflow there. The committed floorplan and A were then taken on through placement repair, the tree and the main
+global route (``make grt``, 6 threads each):
+
+=====================================  ===========  ============
+figure                                 committed    A
+=====================================  ===========  ============
+placement repair: buffers inserted     1,844        1,607
+setup after the tree, before repair    +3.1 ps      -122.0 ps
+setup after repair (post_cts.tcl)      met          +4.0 ps
+hold buffers after the tree            6,419        2,414
+global route overflow (10 iterations)  911          752
+global route wire                      1,246 mm     1,240 mm
+=====================================  ===========  ============
+
+The committed floorplan repeated the figures of r08's tree step exactly (same hold buffer count; its global route gave 911 edges where
+r08 gave 885). With A, the tree's repair met setup and hold with 4,005 fewer hold buffers, and global route
+overflowed on 17% fewer edges. Why the hold buffer count fell that far was not found. A is the candidate for the next
+full run; it is not yet in the floorplan, because it changes placement and so needs the whole flow again, and
+detailed routing has not judged it.
+
+Slew after routing
+------------------
+
+r08's 11,346 slew violations at SS (extraction of its routed database, read again in a session of its own) are all
+against the constraints' 320 ps: 36% lie within 10% of the limit, 79% within 30%, and 160 pins reach twice the limit
+or more (up to 1,082 ps). The global-route estimate of the same placement and tree counted 4,280 (trial above). The repair before
+routing works without a slew margin (SLEW_MARGIN unset), so every pin it leaves near the limit falls to the
+post-route stage, which then adds about 1,800 buffers to the routed block (runs/r09). A slew and capacitance margin
+for the repairs before routing is the next change to try; it has not been run.
 
 Dates of sources
 ----------------

@@ -55,8 +55,8 @@ they make), post-route timing and slew, the scan inputs' port buffers, port regi
 pins, and the post-route repair stage. That stage repairs in 11 minutes (with buffers at the scan inputs, clock
 buffers for the 16 registers far from their leaf, and hold buffers after the resizer), then removes every wire and
 routes the repaired netlist again. Run in full for the first time (runs/r10), its global route took 17 minutes and its
-detailed routing fell from 37,785 violations to 121 by iteration 16, against r08's 22 there, at up to 35 minutes an
-iteration on a few tiles; it had not ended when the session's results were landed, so no repaired database has been
+detailed routing fell from 37,785 violations to 121 by iteration 16, against r08's 22 there, then rose to 1,143 at
+iteration 17, at up to 35 minutes an iteration on a few tiles; it had not ended when the session's results were landed, so no repaired database has been
 judged and `make signoff` has still not run end to end. The power grid's V8 markers are gone: with the grid fix
 applied to r08's database, the DRC deck finds nothing beyond a stock block's, and grid, IR drop and power pass
 (runs/r09). make views wrote the hand-off views from this database in 5 minutes: GDS, the abstract (184.896 x 154.17 um,
@@ -83,11 +83,13 @@ Known weaknesses:
   front of such endpoints (13 on 4 endpoints in four rounds) left one endpoint missing by the repair's own estimate
   (runs/r09); sign-off has not judged them.
 - The post-route repair stage routes the whole block again, and on the repaired netlist its detailed routing
-  converges more slowly than the main run's (121 violations at iteration 16 against 22, runs/r10); with it, the flow
+  converges more slowly than the main run's (121 violations at iteration 16 against 22, then 1,143, runs/r10); with it, the flow
   from the tree to sign-off needs more than one eight-hour session. Two ways out were judged at global route and
   neither is in the flow yet: repair at the global-route stage missed setup by 123.5 ps once the repaired netlist
   was routed again, and strips of 50% placement density in front of the pin edges of the east opening cut global
-  route's overflow at global placement from 1,130 to 882 edges (runs/r10). The sign-off figures here come from the
+  route's overflow from 1,130 to 882 edges at global placement and from 911 to 752 after the tree, where the tree's
+  repair also needed 2,414 hold buffers instead of 6,419 (runs/r10). Of r08's 11,346 slew violations after routing,
+  79% lie within 30% of the limit, and the repairs before routing run without a slew margin. The sign-off figures here come from the
   routed database before the post-route stage, made with `make route` and `make final`.
 - The 8 late port registers (u_queue.write_select) hang on leaves that the register tree feeds through 62 to 80 um
   of wire from one buffer; the nearest leaf whose registers lie near the mean is 55 to 65 um from them, so moving
