@@ -14,15 +14,15 @@ Route session
 The global route repeated r09's figures exactly (16 min 46 s, 1,352 overflowing gcell edges after ten congestion
 iterations, 1,257 mm of wire). Detailed routing at 14 threads (peak 33.0 GB)::
 
-    iteration   0       1       2       3      4    5    6    7    8    9    10   11   12   13   14   15   16   17
-    violations  37,785  13,334  12,974  1,320  668  500  472  433  428  295  253  253  225  199  174  166  121  1,143
-    minutes     27      30      22      12     5    4    5    6    6    8    6    9    20   14   9    35   20   9
+    iteration   0       1       2       3      4    5    6    7    8    9    10   11   12   13   14   15   16   17     18   19
+    violations  37,785  13,334  12,974  1,320  668  500  472  433  428  295  253  253  225  199  174  166  121  1,143  312  217
+    minutes     27      30      22      12     5    4    5    6    6    8    6    9    20   14   9    35   20   9      43   29
 
 r08's main run, from the same placement and tree without the repair, stood at 22 violations after iteration 16. The
-repaired netlist starts level with it and stays two to six times higher from iteration 6 on. From iteration 12 the
+repaired netlist starts level with it and stays two to six times higher from iteration 6 to 16. From iteration 12 the
 router ran at about one thread for most of each iteration, on a few tiles; iteration 15 took 35 minutes. Iteration
-17 raised the count to 1,143 (r08 stayed at 22 there), and iteration 18 was at 90%
-with 500 after 29 minutes when this record was written; the run was left going to its iteration 20. Where the
+17 raised the count to 1,143 (r08 stayed at 22 there), iteration 18 (43 minutes) brought it to 312 and iteration 19
+to 217; iteration 20 was running when this record was written, and the run was left going. Where the
 violations lie is written only at the router's end.
 
 Trial: timing repair at the global-route stage
@@ -100,7 +100,10 @@ against the constraints' 320 ps: 36% lie within 10% of the limit, 79% within 30%
 or more (up to 1,082 ps). The global-route estimate of the same placement and tree counted 4,280 (trial above). The repair before
 routing works without a slew margin (SLEW_MARGIN unset), so every pin it leaves near the limit falls to the
 post-route stage, which then adds about 1,800 buffers to the routed block (runs/r09). A slew and capacitance margin
-for the repairs before routing is the next change to try; it has not been run.
+for the repairs before routing is the next change to try. Its cost was judged on floorplan A up to global route only
+(SLEW_MARGIN and CAP_MARGIN of 20%, 8 threads): placement repair inserted 3,498 buffers (A alone: 1,607), the tree's
+repair met setup (+16.9 ps) and hold with 2,715 hold buffers (A alone: 2,414), and global route overflowed on 893
+edges (A alone: 752). What it saves after routing has not been measured.
 
 Dates of sources
 ----------------

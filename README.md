@@ -56,7 +56,7 @@ pins, and the post-route repair stage. That stage repairs in 11 minutes (with bu
 buffers for the 16 registers far from their leaf, and hold buffers after the resizer), then removes every wire and
 routes the repaired netlist again. Run in full for the first time (runs/r10), its global route took 17 minutes and its
 detailed routing fell from 37,785 violations to 121 by iteration 16, against r08's 22 there, then rose to 1,143 at
-iteration 17, at up to 35 minutes an iteration on a few tiles; it had not ended when the session's results were landed, so no repaired database has been
+iteration 17 and fell to 217 at iteration 19, at up to 43 minutes an iteration on a few tiles; it had not ended when the session's results were landed, so no repaired database has been
 judged and `make signoff` has still not run end to end. The power grid's V8 markers are gone: with the grid fix
 applied to r08's database, the DRC deck finds nothing beyond a stock block's, and grid, IR drop and power pass
 (runs/r09). make views wrote the hand-off views from this database in 5 minutes: GDS, the abstract (184.896 x 154.17 um,
@@ -83,7 +83,7 @@ Known weaknesses:
   front of such endpoints (13 on 4 endpoints in four rounds) left one endpoint missing by the repair's own estimate
   (runs/r09); sign-off has not judged them.
 - The post-route repair stage routes the whole block again, and on the repaired netlist its detailed routing
-  converges more slowly than the main run's (121 violations at iteration 16 against 22, then 1,143, runs/r10); with it, the flow
+  converges more slowly than the main run's (121 violations at iteration 16 against 22, 217 at iteration 19, runs/r10); with it, the flow
   from the tree to sign-off needs more than one eight-hour session. Two ways out were judged at global route and
   neither is in the flow yet: repair at the global-route stage missed setup by 123.5 ps once the repaired netlist
   was routed again, and strips of 50% placement density in front of the pin edges of the east opening cut global
