@@ -95,11 +95,11 @@ Runs
      - 6,698 instances new, resized or moved
      - r09_post_route_repair.rst
    * - post-route stage routed from no wires; trials at global route
-     - post-route detailed routing to iteration 19, iteration 20 left running; trials: repair at global route, pin-edge blockages
-     - not judged; global-route repair trial: -123.5 after its second route (global-route parasitics)
-     - not judged
-     - not judged; global-route repair trial: -44.8
+     - post-route stage to GDS (detailed routing to iteration 20); trials: repair at global route, pin-edge blockages
+     - -159.7 by the stage's extraction (not judged); global-route repair trial: -123.5 after its second route
+     - -176.9 by the stage's extraction (not judged)
+     - -50.0 by the stage's extraction (not judged); global-route repair trial: -44.8
      - 1,352 (post-route stage); trials: 1,130 committed and 882 with pin-edge strips at global placement, 911 and 752 after the tree
-     - 217 router violations at iteration 19 (r08: 20)
+     - 166 router violations at iteration 20 (r08: 20)
      - as r09
      - r10_post_route_routing.rst

@@ -5,8 +5,9 @@ This run takes r09's repaired database (the post-route stage's repair session, c
 database with the grid fix) through the stage's route session as commit e6ca260 has it: every signal wire removed,
 a full global route, and detailed routing from no wires to iteration 20, at 14 threads. Beside it, on the cores the
 router left free, two trials were judged at global route: timing repair at the global-route stage, and partial
-placement blockages in front of the pin edges that global route overflows most. ``make signoff`` did not start
-within the session, so no sign-off figure here is new: signoff/pending and runs/signoff.csv keep r08's.
+placement blockages in front of the pin edges that global route overflows most. The route session ended too late for
+``make signoff`` to run within the session, so no sign-off figure here is new: signoff/pending and runs/signoff.csv
+keep r08's.
 
 Route session
 -------------
@@ -14,16 +15,32 @@ Route session
 The global route repeated r09's figures exactly (16 min 46 s, 1,352 overflowing gcell edges after ten congestion
 iterations, 1,257 mm of wire). Detailed routing at 14 threads (peak 33.0 GB)::
 
-    iteration   0       1       2       3      4    5    6    7    8    9    10   11   12   13   14   15   16   17     18   19
-    violations  37,785  13,334  12,974  1,320  668  500  472  433  428  295  253  253  225  199  174  166  121  1,143  312  217
-    minutes     27      30      22      12     5    4    5    6    6    8    6    9    20   14   9    35   20   9      43   29
+    iteration   0       1       2       3      4    5    6    7    8    9    10   11   12   13   14   15   16   17     18   19   20
+    violations  37,785  13,334  12,974  1,320  668  500  472  433  428  295  253  253  225  199  174  166  121  1,143  312  217  166
+    minutes     27      30      22      12     5    4    5    6    6    8    6    9    20   14   9    35   20   9      43   29   35
 
 r08's main run, from the same placement and tree without the repair, stood at 22 violations after iteration 16. The
 repaired netlist starts level with it and stays two to six times higher from iteration 6 to 16. From iteration 12 the
 router ran at about one thread for most of each iteration, on a few tiles; iteration 15 took 35 minutes. Iteration
 17 raised the count to 1,143 (r08 stayed at 22 there), iteration 18 (43 minutes) brought it to 312 and iteration 19
-to 217; iteration 20 was running when this record was written, and the run was left going. Where the
-violations lie is written only at the router's end.
+to 217, and iteration 20 ended at 166 (r08: 20), after 5 h 50 min of detailed routing. The router's report puts
+147 of them within x 150 to 160 um and y 40 to 50 um, the corner of bank 6's pin edge that faces the band, where r08's
+lay too; by kind: 69 end-of-line keep-outs, 43 shorts and 1 cut short, 23 end-of-line spacings, 16 metal spacings and
+14 cut spacings.
+
+The session's own extraction after routing (read for both corners, an estimate until sign-off judges it) gives::
+
+    setup  -159.7 ps, TNS -176.9 ps       (r08 before the stage: -103.2 ps, -2,048 ps)
+    hold   -50.0 ps, TNS -842.7 ps        (r08: -82.0 ps)
+    1,170 slew and 2 capacitance violations (r08: 11,346 and 6)
+
+The worst setup endpoint, read again at the slow corner alone (-155.4 ps), is gather_pipe.u_queue.req_ready from the
+input req_valid: after the port's 560 ps input delay the path holds nine BUFx2 hold buffers, some from the tree's hold
+repair and some from this stage's, and the next endpoints miss by 6.6 ps or less. The stage's hold repair judged that
+path on the estimate before rerouting; routed, it misses setup.
+
+The database was stamped as the stage's result (5_4_eco.sha1), and ``make eco final`` then ran the fill, the
+finishing steps and GDS on it (exit 0). Sign-off has not run on it.
 
 Trial: timing repair at the global-route stage
 ----------------------------------------------

@@ -54,10 +54,11 @@ Open, each in signoff/pending with its figure: 20 router violations at the east 
 they make), post-route timing and slew, the scan inputs' port buffers, port register skew and clock slew on a few
 pins, and the post-route repair stage. That stage repairs in 11 minutes (with buffers at the scan inputs, clock
 buffers for the 16 registers far from their leaf, and hold buffers after the resizer), then removes every wire and
-routes the repaired netlist again. Run in full for the first time (runs/r10), its global route took 17 minutes and its
-detailed routing fell from 37,785 violations to 121 by iteration 16, against r08's 22 there, then rose to 1,143 at
-iteration 17 and fell to 217 at iteration 19, at up to 43 minutes an iteration on a few tiles; it had not ended when the session's results were landed, so no repaired database has been
-judged and `make signoff` has still not run end to end. The power grid's V8 markers are gone: with the grid fix
+routes the repaired netlist again. Run in full for the first time (runs/r10), its global route took 17 minutes and
+its detailed routing took 5 h 50 min to iteration 20 and ended at 166 violations (r08: 20), nearly all at the same
+corner of bank 6's pin edge. Its own extraction reads setup -159.7 ps on one port path through nine hold buffers
+(u_queue.req_ready from req_valid), hold -50.0 ps and 1,170 slew violations (r08: 11,346). Sign-off has not run on
+that database, and `make signoff` has still not run end to end. The power grid's V8 markers are gone: with the grid fix
 applied to r08's database, the DRC deck finds nothing beyond a stock block's, and grid, IR drop and power pass
 (runs/r09). make views wrote the hand-off views from this database in 5 minutes: GDS, the abstract (184.896 x 154.17 um,
 1,214 pins), a timing model for the slow and the fast corner (each from a session of its own; rsp_valid's clock to
@@ -83,7 +84,7 @@ Known weaknesses:
   front of such endpoints (13 on 4 endpoints in four rounds) left one endpoint missing by the repair's own estimate
   (runs/r09); sign-off has not judged them.
 - The post-route repair stage routes the whole block again, and on the repaired netlist its detailed routing
-  converges more slowly than the main run's (121 violations at iteration 16 against 22, 217 at iteration 19, runs/r10); with it, the flow
+  converges more slowly than the main run's (166 violations at iteration 20 against 20, runs/r10); with it, the flow
   from the tree to sign-off needs more than one eight-hour session. Two ways out were judged at global route and
   neither is in the flow yet: repair at the global-route stage missed setup by 123.5 ps once the repaired netlist
   was routed again, and strips of 50% placement density in front of the pin edges of the east opening cut global
