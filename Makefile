@@ -56,6 +56,10 @@ bad-inputs:
 	! python3 scripts/check_m7.py $(BAD)/planted.odb
 	python3 tests/cases/reset_sync_open.py $(SYNTH_NETLIST) $(BAD)/reset_sync_open.v
 	! python3 scripts/reset_xcheck.py $(BAD)/reset_sync_open.v --core-reset-cycles 24 --work $(BAD)/reset_xcheck
+	python3 flow/scripts/def_splice.py tests/cases/def_splice/edit.def tests/cases/def_splice/routed.def \
+	  tests/cases/def_splice/nets.txt $(BAD)/spliced.def
+	! python3 flow/scripts/def_splice.py tests/cases/def_splice/edit.def tests/cases/def_splice/routed_unrouted.def \
+	  tests/cases/def_splice/nets.txt $(BAD)/spliced_unrouted.def
 
 # Detailed routing, the post-route repair, the finishing steps and GDS, the own checks, the views, then sign-off
 signoff: route eco final place-checks route-checks views

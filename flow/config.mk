@@ -78,6 +78,11 @@ export POST_CTS_TCL = $(GRIMMA_ROOT)/flow/scripts/post_cts.tcl
 
 # Repair at both corners, with hold margin for the flat sign-off session and the parasitic estimate
 export HOLD_SLACK_MARGIN = 15
+# Hold repair keeps 20 ps of setup slack and setup repair aims for it. Both judge on estimated parasitics, and after
+# the post-route stage's routing, hold buffers that repair had placed on setup-critical segments made those paths
+# miss setup: the worst, req_valid to u_queue.req_ready, by 171 ps at SS through nine hold buffers while its hold
+# slack at FF stood at 124 ps, and the next endpoints by up to 6.6 ps (runs/r10).
+export SETUP_SLACK_MARGIN = 20
 
 # Global route. Over the SRAM rows only M6 runs horizontally, so some gcell edges stay over capacity there, and
 # each extra iteration took about 2.5 minutes on this block without clearing them. The router stops after ten

@@ -96,10 +96,19 @@ Runs
      - r09_post_route_repair.rst
    * - post-route stage routed from no wires; trials at global route
      - post-route stage to GDS (detailed routing to iteration 20); trials: repair at global route, pin-edge blockages
-     - -159.7 by the stage's extraction (not judged); global-route repair trial: -123.5 after its second route
-     - -176.9 by the stage's extraction (not judged)
-     - -50.0 by the stage's extraction (not judged); global-route repair trial: -44.8
+     - -171.4 (signoff, routed, after the post-route stage); global-route repair trial: -123.5 after its second route
+     - -210 (signoff, 5 endpoints)
+     - -50.0 at FF, -16.0 at TT, -1.7 at SS (signoff); global-route repair trial: -44.8
      - 1,352 (post-route stage); trials: 1,130 committed and 882 with pin-edge strips at global placement, 911 and 752 after the tree
-     - 166 router violations at iteration 20 (r08: 20)
+     - 166 router violations at iteration 20 (r08: 20); 11 DRC markers beyond a stock block's, 24 LVS shorts
      - as r09
      - r10_post_route_routing.rst
+   * - pin-edge strips and setup reserve, from synthesis; held-net patch on r10's database
+     - detailed routing (running)
+     - +35.3 after the tree's repair (placement parasitics)
+     - 0
+     - +15.0 after the tree's repair
+     - 741 after ten iterations
+     - running
+     - see the record
+     - r11_pin_edge_strips.rst

@@ -42,6 +42,40 @@ path on the estimate before rerouting; routed, it misses setup.
 The database was stamped as the stage's result (5_4_eco.sha1), and ``make eco final`` then ran the fill, the
 finishing steps and GDS on it (exit 0). Sign-off has not run on it.
 
+Sign-off of the post-route database
+-----------------------------------
+
+In the next session the whole sign-off ran on this database (signoff 1.6d, 10 jobs, 58 minutes, with --record, which
+renewed runs/signoff.csv). ``make signoff`` was started first; while it ran, the floorplan change of r11 was committed
+to flow/floorplan, and its finishing step then rebuilt this build folder's floorplan and global placement (and the
+scan chain list) from the changed floorplan, so it was stopped. The floorplan-to-global-placement databases and the
+chain list were put back from build/pe_trial0, which the same flow had made from the same sources (its chain list
+has the same checksum), and the rest of ``make signoff`` ran step by step: place-checks, route-checks, views and
+``signoff run signoff/grimma_tlu.toml -D work=build/grimma_tlu --record``. ``make signoff`` as one command has
+therefore still not run end to end. Own checks: floorplan 11 of 11, M7 reservation, scan shift through all 8 chains
+and the four-state reset check pass.
+
+Verdict SIGNOFF FAIL: 22 checks pass, drc fails (new markers, not on the pending list then), and routing, lvs, slack,
+clocks and electrical are open. Figures, both modes::
+
+    setup    -171.4 ps at SS: req_valid to u_queue.req_ready (5 endpoints, 0.21 ns in all); +84 ps at TT
+    hold     -50.0 ps at FF: g_bank[9].write_enable to its SRAM's we_in (44 endpoints, 0.84 ns in all);
+             -16.0 ps at TT (3 endpoints), -1.7 ps at SS (1, an SRAM read bit into data_q)
+    slew     1,170 pins at SS, 211 at TT, 138 at FF, worst 0.93 ns against 0.32 ns; capacitance 2 pins, 27.3 fF
+    clocks   port register skew 32.7 ps (limit 62.5; r08: 103); one clock pin at 61.9 ps of slew at TT (limit 60)
+    routing  166 router violations, 161 at bank 6's pin-edge corner facing the band (x 150 to 161, y 40 to 50 um),
+             4 at bank 14's; 1,116 mm of wire, none above M7
+    lvs      24 shorts, the router's
+    drc      11 markers beyond a stock block's on 61 of 304 windows (M4, M6, M7 and V6 spacing, an M6 bend), all at
+             bank 6's corner (x 152 to 156, y 41 to 45 um)
+    power    55.6 mW (estimate); IR drop, grid, equivalence, gatesim, bench, coverage and mutants pass
+
+The post-route stage thus closed the port register skew and the port buffers, cut the slew misses from 11,346 to
+1,170, and left setup worse on one port path. That path, read again at SS and FF alone on this database's
+parasitics: req_valid enters at 560 ps after the reference arrival, passes four hold buffers before the queue's
+ready logic and five behind it, and arrives 171 ps late, while the same endpoint's hold slack at FF is +124 ps. The
+hold buffers were put in on estimated parasitics, before routing; they are not needed on the routed layout.
+
 Trial: timing repair at the global-route stage
 ----------------------------------------------
 

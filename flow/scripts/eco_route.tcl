@@ -92,28 +92,6 @@ if {$::env(ECO_PHASE) ne "repair"} {
 eco_read_spef $::env(RESULTS_DIR)/eco_before.spef
 eco_report before
 
-# Snapshot of placement and connectivity, to find the nets that the repair touches
-proc eco_snapshot {block} {
-  set places [dict create]
-  foreach inst [$block getInsts] {
-    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-  }
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set terms {}
-    foreach iterm [$net getITerms] {
-      lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend terms [$bterm getName]
-    }
-    dict set pins [$net getName] [lsort $terms]
-  }
-  return [list $places $pins]
-}
 lassign [eco_snapshot $block] places_before pins_before
 
 # Ports and clock tree first, so that the repair times the clocks as they will be (eco_touchup.tcl): a buffer at each
@@ -125,33 +103,15 @@ puts "eco: [eco_clock_far_sinks $block [expr {60 * [$block getDbUnitsPerMicron]}
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
-puts "eco: [eco_hold_touchup $block BUFx2_ASAP7_75t_L 4 100e-12] hold buffers in front of endpoints"
+puts "eco: [eco_hold_touchup $block BUFx2_ASAP7_75t_L 4 100] hold buffers in front of endpoints"
 detailed_placement
 check_placement -verbose
 
-lassign [eco_snapshot $block] places_after pins_after
-set moved {}
-dict for {name place} $places_after {
-  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
-    lappend moved $name
-  }
-}
+lassign [eco_changes $block $places_before $pins_before] moved dirty
 set touched 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  set dirty [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
-  if {!$dirty} {
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getInst] getName] in $moved} {
-        set dirty 1
-        break
-      }
-    }
-  }
-  if {$dirty && [$net getWire] ne "NULL"} {
+foreach name $dirty {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr touched
   }

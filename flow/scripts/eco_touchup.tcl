@@ -78,7 +78,9 @@ proc eco_port_buffers {block master} {
 
 # Hold misses that repair_timing leaves (RSZ-0064: it stopped at -45 ps on scan hops between gated and free-running
 # branches, runs/r08). Each missing endpoint gets a buffer in front of it, a round at a time, while its setup slack
-# stays above the reserve. Output ports are left to the resizer.
+# stays above the reserve (ps, the unit in which get_property reports slack here; until the patch stage printed a
+# slack, the callers passed 100e-12, which let every endpoint with any setup slack through). Output ports are left to
+# the resizer.
 proc eco_hold_touchup {block master rounds reserve} {
   set count 0
   for {set round 0} {$round < $rounds} {incr round} {
@@ -109,6 +111,57 @@ proc eco_hold_touchup {block master rounds reserve} {
     }
   }
   return $count
+}
+
+# Snapshot of placement and connectivity, to find the nets that an edit touches: each instance's location, master
+# and orientation, and each signal net's pins
+proc eco_snapshot {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  }
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terms [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return [list $places $pins]
+}
+
+# Instances new, resized or moved since a snapshot, and the signal nets whose pins changed or sit on such an instance
+proc eco_changes {block places_before pins_before} {
+  lassign [eco_snapshot $block] places_after pins_after
+  set moved [dict create]
+  dict for {name place} $places_after {
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+      dict set moved $name 1
+    }
+  }
+  set dirty {}
+  dict for {name terms} $pins_after {
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms}]
+    if {!$changed} {
+      foreach term $terms {
+        if {[dict exists $moved [file dirname $term]]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      lappend dirty $name
+    }
+  }
+  return [list [dict keys $moved] $dirty]
 }
 
 # Worst slack and violation counts over both corners, printed with a prefix that the logs are searched for

@@ -23,7 +23,7 @@ proc grt_repair {} {
   repair_design_helper
   repair_timing_helper -setup
   repair_timing_helper -hold
-  puts "grt_repair: [eco_hold_touchup $block BUFx2_ASAP7_75t_L 4 100e-12] hold buffers in front of endpoints"
+  puts "grt_repair: [eco_hold_touchup $block BUFx2_ASAP7_75t_L 4 100] hold buffers in front of endpoints"
   detailed_placement
   check_placement -verbose
 

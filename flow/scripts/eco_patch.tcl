@@ -1,0 +1,335 @@
+# Timing patch on a routed database, routed with every other wire held. The post-route stage (eco_route.tcl) routes
+# the whole block again, and the detailed router's first iteration reroutes every net of every tile even when most
+# nets keep their wires (runs/r09), which took 5 h 50 min on this block (runs/r10). Here the nets that the patch
+# leaves alone become special nets for the routing session, with their shapes as special wires, so that global and
+# detailed routing see them as fixed metal and route only the patched nets. The routed nets are then spliced back
+# into the patched design (flow/scripts/def_splice.py).
+#
+# Run through ORFS's "run" target (flow.mk, target eco-patch) in three sessions (ECO_PHASE):
+#   edit   reads ECO_INPUT (a routed database) and ECO_SPEF (its extraction), removes hold buffers from paths that miss
+#          setup where hold slack allows, repairs setup and hold, legalises the new and resized cells only, removes
+#          the wires of the nets that changed, and writes eco_patch_edit.def and the list of those nets
+#   route  reads eco_patch_edit.def, makes every other routed net special, routes the listed nets and writes
+#          eco_patch_routed.def
+#   merge  reads the spliced DEF (eco_patch_merged.def), writes ECO_OUTPUT and extracts it
+#   report reads ECO_OUTPUT and the extraction and reports timing
+# Every figure printed before the merge session's extraction is an estimate.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_touchup.tcl]
+
+set phase $::env(ECO_PHASE)
+set edit_def $::env(RESULTS_DIR)/eco_patch_edit.def
+set routed_def $::env(RESULTS_DIR)/eco_patch_routed.def
+set merged_def $::env(RESULTS_DIR)/eco_patch_merged.def
+set net_list $::env(RESULTS_DIR)/eco_patch_nets.txt
+
+proc eco_patch_timing {} {
+  set ::clock_tree_built 1
+  source $::env(GRIMMA_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+}
+
+proc eco_patch_read_def {def} {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_def $def
+}
+
+# Hold buffers (the resizer names them hold*) on paths that miss setup, removed one at a time while the hold slack at
+# the buffer's output, over both corners, exceeds the reserve (ps). A BUFx2 delays the fast corner by 12 to 35 ps
+# on this block, so the reserve keeps hold met after its removal. The merged net keeps its extracted parasitics
+# until the merge session extracts it again, without the removed buffer's output wire.
+# A buffer taken out in the database: its loads move to its input net. The resizer's remove_buffers left the global
+# router's database callbacks on, and the next resize crashed the session in them (signal 11 in
+# GlobalRouter::addDirtyNet), since no global route exists here.
+proc eco_remove_buffer {block name} {
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$output getBTerms]] > 0} {
+    error "eco: $name drives a port"
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# A new cell on the site grid of the row nearest to (x, y), in the row's orientation; the legaliser moves it from
+# there. A macro pin lies in no row, so the nearest row is taken, not the one under the point.
+proc eco_place_on_row {block inst x y} {
+  set best ""
+  set best_distance 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set dx [expr {$x < [$box xMin] ? [$box xMin] - $x : ($x >= [$box xMax] ? $x - [$box xMax] + 1 : 0)}]
+    set dy [expr {$y < [$box yMin] ? [$box yMin] - $y : ($y >= [$box yMax] ? $y - [$box yMax] + 1 : 0)}]
+    if {$best eq "" || $dx + $dy < $best_distance} {
+      set best $row
+      set best_distance [expr {$dx + $dy}]
+    }
+  }
+  set box [$best getBBox]
+  set site [[$best getSite] getWidth]
+  lassign [$best getOrigin] origin_x origin_y
+  set x [expr {min(max($x, [$box xMin]), [$box xMax] - [[$inst getMaster] getWidth])}]
+  $inst setOrient [$best getOrient]
+  $inst setLocation [expr {$origin_x + (($x - $origin_x) / $site) * $site}] $origin_y
+  $inst setPlacementStatus PLACED
+}
+
+# Hold misses: a buffer in front of each endpoint that misses hold while its setup slack stays above the reserve
+# (ps), a round at a time, made in the database as eco_remove_buffer is. New nets have no parasitics until the merge
+# session extracts them.
+proc eco_hold_buffers {block master_name rounds reserve} {
+  set master [[ord::get_db] findMaster $master_name]
+  set count 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    # Endpoints from the registers' and macros' data pins, not from path objects, which a session must not keep
+    # across edits (see eco_unhold)
+    set endpoints {}
+    foreach pin [all_registers -data_pins] {
+      if {[get_property $pin slack_min] < 0} {
+        lappend endpoints [get_full_name $pin]
+      }
+    }
+    set inserted 0
+    foreach name $endpoints {
+      set pin [get_pins $name]
+      if {[get_property $pin slack_max] < $reserve} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set buffer [odb::dbInst_create $block $master eco_patch_hold_$count]
+      set buffered [odb::dbNet_create $block eco_patch_hold_${count}_net]
+      $iterm disconnect
+      $iterm connect $buffered
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffered
+      lassign [$iterm getAvgXY] found x y
+      eco_place_on_row $block $buffer $x $y
+      incr count
+      incr inserted
+    }
+    sta::find_timing -full_update
+    puts "eco: hold round $round, [llength $endpoints] endpoints miss, $inserted buffers inserted"
+    if {$inserted == 0} {
+      break
+    }
+  }
+  return $count
+}
+
+proc eco_unhold {block reserve} {
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend buffers [$inst getName]
+    }
+  }
+  set removed 0
+  for {set round 0} {$round < 200} {incr round} {
+    # The buffer on the worst setup miss whose output has hold slack to spare. Path objects are not kept across an
+    # edit: walking a path's pins after removals crashed the session (signal 11 in sta::Path::vertex).
+    set candidate ""
+    set worst 0
+    foreach name $buffers {
+      set pin [get_pins -quiet $name/Y]
+      if {$pin eq "" || [llength [[[[$block findInst $name] findITerm Y] getNet] getBTerms]] > 0} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup < $worst && [get_property $pin slack_min] > $reserve} {
+        set candidate $name
+        set worst $setup
+      }
+    }
+    if {$candidate eq ""} {
+      break
+    }
+    set before [get_property [get_pins $candidate/Y] slack_min]
+    eco_remove_buffer $block $candidate
+    set buffers [lsearch -all -inline -not -exact $buffers $candidate]
+    incr removed
+    # Without a full update here, a session read -1,586 ps of setup after six removals, where a session that
+    # removed the same six and nothing else read +6.6 ps
+    sta::find_timing -full_update
+    puts [format "eco: hold buffer %s removed from a path missing setup by %.1f ps, hold slack %.1f ps at its\
+      output, worst setup slack now %.1f ps" $candidate $worst $before [sta::worst_slack -max]]
+  }
+  return $removed
+}
+
+if {$phase eq "edit"} {
+  load_design $::env(ECO_INPUT) 5_1_grt.sdc
+  eco_patch_timing
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+  }
+  set block [ord::get_db_block]
+  eco_report before
+  lassign [eco_snapshot $block] places_before pins_before
+
+  puts "eco: [eco_unhold $block 60] hold buffers removed"
+  eco_report "after hold buffer removal"
+  # The resizer is not used here. On a routed database with its extraction, repair_timing crashed the session in
+  # the global router's callbacks on its first resize (signal 11 in GlobalRouter::addDirtyNet, from a VT swap, and
+  # in GlobalRouter::getPinGridPositions, from buffer removal), with or without the router's guides in the
+  # database; with placement estimates under the extraction it stopped on EST-0104 (inconsistent parasitics).
+  puts "eco: [eco_hold_buffers $block BUFx2_ASAP7_75t_L 8 100] hold buffers in front of endpoints"
+  global_connect
+  eco_report "after hold buffers"
+
+  # Only the new and resized cells move: every cell the edit left alone is locked for the legaliser
+  lassign [eco_changes $block $places_before $pins_before] moved dirty
+  set changed [dict create]
+  foreach name $moved {
+    dict set changed $name 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  lassign [eco_changes $block $places_before $pins_before] moved dirty
+  set stream [open $::net_list w]
+  set touched 0
+  foreach name $dirty {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+    puts $stream $name
+  }
+  close $stream
+  puts "eco: [llength $moved] instances new, resized or moved; [llength $dirty] nets to route, $touched of them\
+    had wires"
+  write_def $edit_def
+  exit
+}
+
+if {$phase eq "route"} {
+  eco_patch_read_def $edit_def
+  set block [ord::get_db_block]
+  set stream [open $net_list]
+  set listed [dict create]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    dict set listed $name 1
+  }
+  close $stream
+
+  # Held nets: every routed signal net that the edit did not touch becomes special, its wire turned into special
+  # boxes of the same shapes and vias
+  set held 0
+  set boxes 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $listed [$net getName]]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set itr [odb::dbWirePathItr]
+    $itr begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr boxes
+      }
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    incr held
+  }
+  set open 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr open
+    }
+  }
+  puts "eco: $held nets held as special wiring ($boxes shapes), $open nets to route ([dict size $listed] listed)"
+
+  source $::env(FASTROUTE_TCL)
+  global_route -allow_congestion -congestion_iterations 10 -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_patch.rpt
+
+  set additional_args ""
+  append_env_var additional_args dbProcessNode -db_process_node 1
+  append_env_var additional_args OR_SEED -or_seed 1
+  append_env_var additional_args OR_K -or_k 1
+  append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var additional_args ECO_ROUTE_END_ITERATION -droute_end_iter 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_patch_drc.rpt -verbose 1 {*}$additional_args
+  write_def $routed_def
+  exit
+}
+
+if {$phase eq "merge"} {
+  eco_patch_read_def $merged_def
+  if {![design_is_routed]} {
+    error "eco: the merged design has unrouted nets"
+  }
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+  read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+  source $::env(LAYER_PARASITICS_FILE)
+  eco_patch_timing
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/eco_patch_after.spef
+  exit
+}
+
+# Timing of the merged database on its own extraction, read once for each corner in a session of its own
+if {$phase eq "report"} {
+  load_design $::env(ECO_OUTPUT) 5_1_grt.sdc
+  eco_patch_timing
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_patch_after.spef
+  }
+  eco_report after
+  report_checks -path_delay max -group_path_count 3 -format end
+  report_checks -path_delay min -group_path_count 3 -format end
+  exit
+}
+
+error "eco: unknown ECO_PHASE '$phase'"
