@@ -117,10 +117,12 @@ eco: cell-list
 	$(CELL_REPORT) $(FLOW_RESULTS)/5_route.odb
 
 # Timing patch on the routed database (flow/scripts/eco_patch.tcl), not yet part of the flow: extraction, an edit
-# session (hold buffers off paths that miss setup, setup and hold repair, legalisation of the changed cells only),
-# routing of the changed nets with every other net held as special wiring, the splice of their routes into the
+# session (hold buffers off paths that miss setup, hold buffers in front of hold misses, legalisation of the new
+# cells only), routing of the changed nets with every other net held as special wiring, the splice of their routes into the
 # patched design (flow/scripts/def_splice.py), and the merged database's extraction and timing. Each run is one more
-# round on the current 5_2_route.odb, which the previous one is kept beside as 5_2_route_pre_patch.odb.
+# round on the current 5_2_route.odb, which the previous one is kept beside as 5_2_route_pre_patch.odb. With
+# ECO_REROUTE_REPORT set to a detailed router's violation report, the nets it names are routed again as well, and
+# ECO_PATCH_TIMING=0 leaves the timing edits out.
 PATCH_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_patch.tcl
 eco-patch: cell-list
 	test -s $(FLOW_RESULTS)/5_2_route.odb

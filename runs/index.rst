@@ -103,12 +103,12 @@ Runs
      - 166 router violations at iteration 20 (r08: 20); 11 DRC markers beyond a stock block's, 24 LVS shorts
      - as r09
      - r10_post_route_routing.rst
-   * - pin-edge strips and setup reserve, from synthesis; held-net patch on r10's database
-     - detailed routing (running)
-     - +35.3 after the tree's repair (placement parasitics)
-     - 0
-     - +15.0 after the tree's repair
-     - 741 after ten iterations
-     - running
-     - see the record
+   * - pin-edge strips and setup reserve, from synthesis; timing patch on r10's database
+     - r11: detailed routing (187 violations after iteration 15, still running); patch: GDS and full sign-off
+     - patch: -22.4 (signoff, 2 endpoints); r11: +35.3 after the tree's repair (placement parasitics)
+     - patch: -40 (signoff)
+     - patch: met at every corner (signoff); r11: +15.0 after the tree's repair
+     - r11: 741 after ten iterations; patch: none for its 196 nets
+     - patch: 169 router violations (r10's 166 and 3 corner spacings), 11 DRC markers, 24 LVS shorts
+     - patch: 147 hold buffers in, 5 out
      - r11_pin_edge_strips.rst

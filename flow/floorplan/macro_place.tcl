@@ -121,15 +121,3 @@ foreach row {0 1} {
       -max_density 50
   }
 }
-
-# Strips of 8 um at half density in front of both pin edges of the opening between the third and east pairs. Global
-# route overflows most at these two pin edges, where the crossbar's wires reach the banks' pins; the strips cut its
-# overflow from 911 to 752 gcell edges after the tree, and the tree's hold buffers from 6,419 to 2,414 (runs/r10).
-foreach row {0 1} {
-  set lx [expr {$slot_x(5) + $macro_width + $inset}]
-  create_blockage -region [list $lx $row_y($row) [expr {$lx + 8.0}] [expr {$row_y($row) + $macro_height}]] \
-    -max_density 50
-  set ux [expr {$slot_x(6) - $inset}]
-  create_blockage -region [list [expr {$ux - 8.0}] $row_y($row) $ux [expr {$row_y($row) + $macro_height}]] \
-    -max_density 50
-}

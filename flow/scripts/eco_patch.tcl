@@ -5,10 +5,12 @@
 # detailed routing see them as fixed metal and route only the patched nets. The routed nets are then spliced back
 # into the patched design (flow/scripts/def_splice.py).
 #
-# Run through ORFS's "run" target (flow.mk, target eco-patch) in three sessions (ECO_PHASE):
+# Run through ORFS's "run" target (flow.mk, target eco-patch) in four sessions (ECO_PHASE):
 #   edit   reads ECO_INPUT (a routed database) and ECO_SPEF (its extraction), removes hold buffers from paths that miss
-#          setup where hold slack allows, repairs setup and hold, legalises the new and resized cells only, removes
-#          the wires of the nets that changed, and writes eco_patch_edit.def and the list of those nets
+#          setup where hold slack allows, puts hold buffers in front of endpoints that miss hold, legalises the new
+#          cells only, removes the wires of the nets that changed and of the nets named in ECO_REROUTE_REPORT (a
+#          detailed router's violation report), and writes eco_patch_edit.def and the list of those nets;
+#          ECO_PATCH_TIMING=0 leaves the timing edits out
 #   route  reads eco_patch_edit.def, makes every other routed net special, routes the listed nets and writes
 #          eco_patch_routed.def
 #   merge  reads the spliced DEF (eco_patch_merged.def), writes ECO_OUTPUT and extracts it
@@ -175,25 +177,51 @@ proc eco_unhold {block reserve} {
   return $removed
 }
 
+# Signal nets named in a detailed router's violation report (net:NAME), to be routed again with the rest held
+proc eco_report_nets {block report} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set names [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      puts "eco: net $name of $report is no longer in the design"
+      continue
+    }
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set names $name 1
+    }
+  }
+  return [dict keys $names]
+}
+
 if {$phase eq "edit"} {
   load_design $::env(ECO_INPUT) 5_1_grt.sdc
-  eco_patch_timing
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
-  }
   set block [ord::get_db_block]
-  eco_report before
+  set timing [expr {![env_var_exists_and_non_empty ECO_PATCH_TIMING] || $::env(ECO_PATCH_TIMING)}]
+  if {$timing} {
+    eco_patch_timing
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+    }
+    eco_report before
+  }
   lassign [eco_snapshot $block] places_before pins_before
 
-  puts "eco: [eco_unhold $block 60] hold buffers removed"
-  eco_report "after hold buffer removal"
-  # The resizer is not used here. On a routed database with its extraction, repair_timing crashed the session in
-  # the global router's callbacks on its first resize (signal 11 in GlobalRouter::addDirtyNet, from a VT swap, and
-  # in GlobalRouter::getPinGridPositions, from buffer removal), with or without the router's guides in the
-  # database; with placement estimates under the extraction it stopped on EST-0104 (inconsistent parasitics).
-  puts "eco: [eco_hold_buffers $block BUFx2_ASAP7_75t_L 8 100] hold buffers in front of endpoints"
-  global_connect
-  eco_report "after hold buffers"
+  if {!$timing} {
+    puts "eco: timing edits left out (ECO_PATCH_TIMING=0)"
+  } else {
+    puts "eco: [eco_unhold $block 60] hold buffers removed"
+    eco_report "after hold buffer removal"
+    # The resizer is not used here. On a routed database with its extraction, repair_timing crashed the session in
+    # the global router's callbacks on its first resize (signal 11 in GlobalRouter::addDirtyNet, from a VT swap, and
+    # in GlobalRouter::getPinGridPositions, from buffer removal), with or without the router's guides in the
+    # database; with placement estimates under the extraction it stopped on EST-0104 (inconsistent parasitics).
+    puts "eco: [eco_hold_buffers $block BUFx2_ASAP7_75t_L 8 100] hold buffers in front of endpoints"
+    global_connect
+    eco_report "after hold buffers"
+  }
 
   # Only the new and resized cells move: every cell the edit left alone is locked for the legaliser
   lassign [eco_changes $block $places_before $pins_before] moved dirty
@@ -215,6 +243,12 @@ if {$phase eq "edit"} {
   check_placement -verbose
 
   lassign [eco_changes $block $places_before $pins_before] moved dirty
+  # Nets of the router's remaining violations (ECO_REROUTE_REPORT) are routed again too
+  if {[env_var_exists_and_non_empty ECO_REROUTE_REPORT]} {
+    set extra [eco_report_nets $block $::env(ECO_REROUTE_REPORT)]
+    puts "eco: [llength $extra] nets of $::env(ECO_REROUTE_REPORT) to route again"
+    set dirty [lsort -unique [concat $dirty $extra]]
+  }
   set stream [open $::net_list w]
   set touched 0
   foreach name $dirty {
@@ -306,6 +340,11 @@ if {$phase eq "route"} {
 
 if {$phase eq "merge"} {
   eco_patch_read_def $merged_def
+  # DEF does not carry the supply connection rules of the grid (flow/floorplan/pdn.tcl), and without them the fill
+  # step left 193,504 supply pins of fill cells on no net (sign-off's grid check)
+  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+  global_connect
   if {![design_is_routed]} {
     error "eco: the merged design has unrouted nets"
   }

@@ -12,16 +12,18 @@ It is one flat hard macro on ASAP7 at 800 MHz, built with a yield-approved subse
 
 The RTL is frozen (commit f0af422): 48,297 standard cells of 6,920 um2 and 16 SRAM macros at synthesis, and a die of
 184.896 x 154.170 um (46.3% starting utilization at 1.2:1), as the specification's Floorplan section derives. The
-routed figures come from the full sign-off run (signoff 1.6d, runs/signoff.csv) on the database of runs/r10: r08's
-routed database (flow of commit d000877) taken through the post-route stage as commit e6ca260 has it, then `make eco
-final`. The SRAM has only a typical-corner view, so every timing, power and IR figure through a bank is an estimate.
+routed figures come from the full sign-off run (signoff 1.6d, runs/signoff.csv) on the patched database of runs/r11:
+r08's routed database (flow of commit d000877), taken through the post-route stage as commit e6ca260 has it (runs/r10),
+then through one round of the timing patch (flow/scripts/eco_patch.tcl as in the commit that records r11) and the
+finishing steps. The SRAM has only a typical-corner view, so every timing, power and IR figure through a bank is an
+estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | peak lookup rate | at least 25.6 G lookups/s | 25.6 | signoff bench, workload run |
 | conflict-free latency | at most 10 cycles | 8 | signoff bench, workload run |
-| core clock at SS, 0.63 V, 100 C | 1.25 ns, 35 ps setup uncertainty | -171.4 ps on one port path through nine hold buffers (5 endpoints, 0.21 ns in all); +84 ps at TT | signoff slack, runs/r10 |
-| hold at SS and FF | 8 ps uncertainty | -50.0 ps at FF (44 endpoints; worst g_bank[9]'s SRAM write enable), -16.0 ps at TT, -1.7 ps at SS | signoff slack, runs/r10 |
+| core clock at SS, 0.63 V, 100 C | 1.25 ns, 35 ps setup uncertainty | -22.4 ps on fill_tvalid to the tail register's clock gate (2 endpoints, 0.04 ns in all); r10 before the patch: -171.4 ps | signoff slack, runs/r11 |
+| hold at SS and FF | 8 ps uncertainty | met at SS, TT and FF in both modes (r10 before the patch: -50.0 ps at FF) | signoff slack, runs/r11 |
 | synthesized instances | at most 100,000 (planned 50,000) | 48,313 | runs/r06 |
 | instances after the clock tree | about 50,000 | 64,789 (59,877 standard, 4,896 taps, 16 SRAMs) | runs/r07 |
 | banned cells | 0 on every netlist | 0 (synthesis, placement, clock tree, route, final) | scripts/cell_report.py |
@@ -30,41 +32,47 @@ final`. The SRAM has only a typical-corner view, so every timing, power and IR f
 | scan | 8 chains | 8 chains of 1,001 or 1,002 flops, stitched by clock branch | scripts/scan_shift_sim.py |
 | line and branch coverage | 90% each | 99.5% and 99.4% | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (1 set aside), 19 of 20 | signoff mutants |
-| global route overflow | none | 1,352 gcell edges after ten iterations in the post-route stage, left to the detailed router (r08: 885; the next floorplan: 741) | runs/r10, runs/r11 |
-| detailed routing | no violation | 166 router violations after iteration 20, 161 at bank 6's pin-edge corner facing the band | runs/r10, signoff routing |
+| global route overflow | none | 1,352 gcell edges after ten iterations in the post-route stage, left to the detailed router (r08: 885; r11 with pin-edge strips: 741) | runs/r10, runs/r11 |
+| detailed routing | no violation | 169 router violations: 166 after iteration 20 of the post-route stage, 161 of them at bank 6's pin-edge corner facing the band, and 3 corner spacings from the timing patch | runs/r10, runs/r11, signoff routing |
 | reserved M7 tracks | no block wire or via | none on the routed database | scripts/check_m7.py, runs/r10 |
 | slew and capacitance | Liberty and SDC limits | 1,170 pins over the slew limit at SS (worst 0.93 ns against 0.32 ns), 2 over the capacitance limit; every port buffered | signoff electrical |
 | port register skew | 62.5 ps from the mean | 32.7 ps; one clock pin at 61.9 ps of slew at TT (limit 60 ps) | signoff clocks |
 | DRC | no class beyond a stock block's | 11 markers beyond a stock block's on 61 of 304 windows, all at the router's violations at bank 6's corner | signoff drc |
 | LVS | clean | 24 shorts (the router's) | signoff lvs |
 | static IR drop | 3% a rail | 1.27% (8.9 mV) on VDD, 0.77% on VSS at TT, 55.6 mW of which 36.8 mW in the SRAMs (estimate) | signoff ir, power |
-| M8 and M9 only for power | no signal above M7 | 42,501 um of signal wire on M7, none above | signoff routing |
+| M8 and M9 only for power | no signal above M7 | 42,487 um of signal wire on M7, none above | signoff routing |
 
 ## Status
 
 Not signed off. Closed: specification, reference model, protocol models, frozen RTL, testbench with coverage and
 mutants, approved cell list with its report, constraints for func and shift, floorplan with the frozen outline, pins,
-M7 reservation, scan chains, placement, the clock tree, global and detailed routing, the post-route stage, GDS, and
-the full sign-off run on the post-route database (runs/r10). On that database the floorplan check, the scan shift
+M7 reservation, scan chains, placement, the clock tree, global and detailed routing, the post-route stage, a timing
+patch, GDS, and the full sign-off run on the patched database (runs/r11). On it the floorplan check, the scan shift
 simulation, the four-state reset check and the M7 check pass, and sign-off passes equivalence, the RTL match,
 structure, crossings, placement, macros, grid, power, IR drop, corners, parasitics, the constraint checks, gate-level
-simulation, the bench on the final netlist, coverage and mutants, in both modes. Verdict SIGNOFF FAIL: drc fails on
-11 markers at the router's violations, and routing (166 router violations, nearly all at one corner of bank 6's pin
-edge), lvs (24 shorts, the router's), slack (setup -171.4 ps on one port path, hold -50.0 ps at FF), electrical
-(1,170 slew pins at SS) and clocks (one clock pin 1.9 ps over its slew limit at TT) are open, each in
-signoff/pending with its figure. `make signoff` as one command has not run end to end: the sign-off above ran its
-steps one by one after the command's own run was stopped (runs/r10, Sign-off of the post-route database).
+simulation, the bench on the final netlist, coverage and mutants, in both modes, and hold at every corner. Verdict
+SIGNOFF OPEN: everything that fails is in signoff/pending with its figure: routing (169 router violations, 161 of
+them at one corner of bank 6's pin edge), drc (11 markers there), lvs (24 shorts, the router's), slack (setup -22.4
+ps on one clock gate enable), electrical (1,170 slew pins at SS) and clocks (one clock pin 1.9 ps over its slew limit
+at TT). `make signoff` as one command has not run end to end: its steps ran one by one (runs/r10, runs/r11).
 
 The post-route stage routes the whole block again (5 h 50 min of detailed routing in r10), so the flow from the tree
-to sign-off does not fit one eight-hour session. Two changes aim at that:
+to sign-off does not fit one eight-hour session. The timing patch (flow/scripts/eco_patch.tcl, `make eco-patch`, not
+yet in the flow) routes only the nets it changes, with every other net held as special wiring: on r10's database it
+removed 5 hold buffers from the worst setup path, put 147 hold buffers in front of hold misses and routed its 196
+nets in 11 minutes, taking setup from -171.4 to -22.4 ps and hold from -50.0 ps to met. It does not resize, repair
+slew or clear the router's violations: rerouting the 103 nets of those violations with their neighbours held was
+stopped after an iteration with 7,191 violations (runs/r11).
 
-- r11 runs the whole flow with the pin-edge strips in the floorplan and a 20 ps setup reserve for hold repair
-  (runs/r11): global route overflowed on 741 edges (r08: 885), and its detailed routing had not ended at this commit.
-- A timing patch for a routed database, flow/scripts/eco_patch.tcl (`make eco-patch`, not yet in the flow), routes
-  only the nets it changes, with every other net held as special wiring. It was being tried on a copy of r10's database at this commit.
+r11 ran the whole flow again with strips of 50% placement density in front of the east opening's pin edges and a
+20 ps setup reserve for hold repair. Global route overflowed on 741 edges (r08: 885), but detailed routing converged
+far more slowly than r08's (513 violations after iteration 10 and 187 after iteration 15; r08: 100 after iteration 9
+and 27 after iteration 14), all at the band-facing corners of the pin edges around the east opening, and was still
+running when this was written. The strips are out of the committed floorplan again; the setup reserve stays, not yet
+judged after routing.
 
 make views writes the hand-off views (GDS, abstract, a timing model for each corner from a session of its own,
-netlist, SPEF, SDC); they were written from r10's database for this sign-off run. No top has read them yet.
+netlist, SPEF, SDC); they were written from the patched database for this sign-off run. No top has read them yet.
 
 Known weaknesses:
 
@@ -95,6 +103,11 @@ Known weaknesses:
   11) and, with placement estimates under the extraction, stopped on EST-0104, so the patch stage makes its edits in
   the database without the resizer: it removes hold buffers and inserts BUFx2 hold buffers, and does not resize
   (runs/r11).
+- The patch's router treats held nets as special wiring and did not apply M3's corner spacing against it: the
+  patched database has 3 such violations that r10's did not (runs/r11).
+- The patched database was read back from DEF, which drops the router's guides and the grid's supply connection
+  rules; the merge session sets the rules again (without them 193,504 fill-cell supply pins were left on no net), and
+  nothing after routing reads the guides.
 
 ## Use
 
@@ -117,9 +130,10 @@ on a fresh clone of commit 71704e6 with an empty HOME, at three threads for the 
 |---|---|
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | flow stages, each with the banned-cell and Vt report |
 | `make eco` | post-route repair on the routed database: extraction, repair with port, clock and hold touch-ups, then routing again (runs/r09) |
+| `make eco-patch` | timing patch on the routed database, routing only its own nets with the rest held (not yet part of the flow, runs/r11) |
 | `make signoff` | route, post-route repair, finishing and GDS, the own checks, the views, then the whole sign-off (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make model` | Murphi models of the replay pipeline and the APB-to-core handshake (outside CI) |
-| `make layout-image` | runs/layout.png from the placed database |
+| `make layout-image` | runs/layout.png from the final database (LAYOUT_ODB picks another) |
 | `make grt-repair-trial` | trial of timing repair at the global-route stage, from the tree's database, in build/grt_trial (not part of the flow, runs/r10) |
 | `make route-estimate` | global route of the global placement with a congestion report, to judge a floorplan |
 | `make views` | hand-off views from the routed database: GDS, abstract, timing model for each corner, netlist, SPEF, SDC |
