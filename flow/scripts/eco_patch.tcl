@@ -249,16 +249,9 @@ if {$phase eq "edit"} {
     puts "eco: [llength $extra] nets of $::env(ECO_REROUTE_REPORT) to route again"
     set dirty [lsort -unique [concat $dirty $extra]]
   }
+  set touched [eco_remove_wires $block $dirty]
   set stream [open $::net_list w]
-  set touched 0
-  foreach name $dirty {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
-    }
-    puts $stream $name
-  }
+  puts $stream [join $dirty "\n"]
   close $stream
   puts "eco: [llength $moved] instances new, resized or moved; [llength $dirty] nets to route, $touched of them\
     had wires"
@@ -325,15 +318,8 @@ if {$phase eq "route"} {
   global_route -allow_congestion -congestion_iterations 10 -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_patch.rpt
 
-  set additional_args ""
-  append_env_var additional_args dbProcessNode -db_process_node 1
-  append_env_var additional_args OR_SEED -or_seed 1
-  append_env_var additional_args OR_K -or_k 1
-  append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var additional_args ECO_ROUTE_END_ITERATION -droute_end_iter 1
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_patch_drc.rpt -verbose 1 {*}$additional_args
+  # Without the grid's via repair: the main run's routing already made it, and the patch leaves the grid alone
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_patch_drc.rpt -verbose 1 {*}[eco_detailed_route_args 0]
   write_def $routed_def
   exit
 }

@@ -57,16 +57,7 @@ proc eco_route {} {
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
   # Detailed routing with the flow's own arguments and the stage's own iteration count
-  set additional_args ""
-  append_env_var additional_args dbProcessNode -db_process_node 1
-  append_env_var additional_args OR_SEED -or_seed 1
-  append_env_var additional_args OR_K -or_k 1
-  append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var additional_args ECO_ROUTE_END_ITERATION -droute_end_iter 1
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1 {*}$additional_args
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1 {*}[eco_detailed_route_args]
 
   if {![design_is_routed]} {
     error "eco: the design has unrouted nets after the repair"
@@ -108,14 +99,7 @@ detailed_placement
 check_placement -verbose
 
 lassign [eco_changes $block $places_before $pins_before] moved dirty
-set touched 0
-foreach name $dirty {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
-  }
-}
+set touched [eco_remove_wires $block $dirty]
 puts "eco: [llength $moved] instances new, resized or moved; wires of $touched nets removed for rerouting"
 
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

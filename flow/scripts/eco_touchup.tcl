@@ -164,6 +164,36 @@ proc eco_changes {block places_before pins_before} {
   return [list [dict keys $moved] $dirty]
 }
 
+# Removes the wires of the named nets, and returns how many had wires
+proc eco_remove_wires {block names} {
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+# Detailed routing arguments of the flow, with the stage's own iteration count (ECO_ROUTE_END_ITERATION), and with the
+# repair of the grid's vias (REPAIR_PDN_VIA_LAYER) unless repair_pdn_vias is 0
+proc eco_detailed_route_args {{repair_pdn_vias 1}} {
+  set args ""
+  append_env_var args dbProcessNode -db_process_node 1
+  append_env_var args OR_SEED -or_seed 1
+  append_env_var args OR_K -or_k 1
+  append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var args DISABLE_VIA_GEN -disable_via_gen 0
+  if {$repair_pdn_vias} {
+    append_env_var args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  }
+  append_env_var args ECO_ROUTE_END_ITERATION -droute_end_iter 1
+  return $args
+}
+
 # Worst slack and violation counts over both corners, printed with a prefix that the logs are searched for
 proc eco_report {when {prefix eco}} {
   puts "$prefix: $when, worst over both corners"
