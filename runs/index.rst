@@ -104,7 +104,7 @@ Runs
      - as r09
      - r10_post_route_routing.rst
    * - pin-edge strips and setup reserve, from synthesis; timing patch on r10's database
-     - r11: detailed routing (187 violations after iteration 15, still running); patch: GDS and full sign-off
+     - r11: detailed routing (184 violations after iteration 16, stopped with the session); patch: GDS and full sign-off
      - patch: -22.4 (signoff, 2 endpoints); r11: +35.3 after the tree's repair (placement parasitics)
      - patch: -40 (signoff)
      - patch: met at every corner (signoff); r11: +15.0 after the tree's repair

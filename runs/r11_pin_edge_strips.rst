@@ -33,12 +33,13 @@ Detailed routing
 
 At 12 threads, while sign-off ran on r10's database beside it for the first hour (peak 30.3 GB)::
 
-    iteration   0       1       2       3      4    5    6    7    8    9    10   11   12   13   14   15
-    violations  39,129  13,584  13,619  1,674  932  766  648  623  611  556  513  448  400  334  239  187
-    minutes     32      30      23      15     7    6    5    5    8    12   20   22   22   18   18   18
+    iteration   0       1       2       3      4    5    6    7    8    9    10   11   12   13   14   15   16
+    violations  39,129  13,584  13,619  1,674  932  766  648  623  611  556  513  448  400  334  239  187  184
+    minutes     32      30      23      15     7    6    5    5    8    12   20   22   22   18   18   18   33
 
-Iterations 16 to 20 were still running when this was recorded; r10's routing of the repaired netlist stood at 166
-after iteration 15.
+Iterations 17 to 20 were still running when this was recorded, and the run ends with the session, so no routed
+database of r11 exists; its global route (build/r11, 5_1_grt.odb) is kept. r10's routing of the repaired netlist
+stood at 166 after iteration 15.
 
 r08, from the committed floorplan without the strips, stood at about 100 violations after iteration 9 and 27 after
 iteration 14, and r10's routing of the repaired netlist at 253 after iteration 10; r11 converges more slowly than

@@ -67,8 +67,8 @@ stopped after an iteration with 7,191 violations (runs/r11).
 r11 ran the whole flow again with strips of 50% placement density in front of the east opening's pin edges and a
 20 ps setup reserve for hold repair. Global route overflowed on 741 edges (r08: 885), but detailed routing converged
 far more slowly than r08's (513 violations after iteration 10 and 187 after iteration 15; r08: 100 after iteration 9
-and 27 after iteration 14), all at the band-facing corners of the pin edges around the east opening, and was still
-running when this was written. The strips are out of the committed floorplan again; the setup reserve stays, not yet
+and 27 after iteration 14; 184 after iteration 16), all at the band-facing corners of the pin edges around the east
+opening, and was still running when this was written; it ends with the session, without a routed database. The strips are out of the committed floorplan again; the setup reserve stays, not yet
 judged after routing.
 
 make views writes the hand-off views (GDS, abstract, a timing model for each corner from a session of its own,
