@@ -61,8 +61,10 @@ bad-inputs:
 	! python3 flow/scripts/def_splice.py tests/cases/def_splice/edit.def tests/cases/def_splice/routed_unrouted.def \
 	  tests/cases/def_splice/nets.txt $(BAD)/spliced_unrouted.def
 
-# Detailed routing, the post-route repair, the finishing steps and GDS, the own checks, the views, then sign-off
-signoff: route eco final place-checks route-checks views
+# Detailed routing, the timing patch, the finishing steps and GDS, the own checks, the views, then sign-off. The steps
+# after routing run in a make of their own, which reads the makefiles again when routing has ended.
+signoff: route
+	$(MAKE) --no-print-directory patch final place-checks route-checks views
 	signoff run $(CONFIG) -D work=$(FLOW_WORK) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # runs/layout.png, the routed design

@@ -30,7 +30,7 @@ SYNTH_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
 PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 
-.PHONY: cell-list synth floorplan place placement cts grt route final route-estimate grt-repair-trial views eco eco-patch
+.PHONY: cell-list synth floorplan place placement cts grt route final route-estimate grt-repair-trial views eco eco-patch patch
 
 cell-list: $(CELL_LIST) $(DONT_USE_LIST)
 
@@ -116,21 +116,36 @@ eco: cell-list
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(CELL_REPORT) $(FLOW_RESULTS)/5_route.odb
 
-# Timing patch on the routed database (flow/scripts/eco_patch.tcl), not yet part of the flow: extraction, an edit
-# session (hold buffers off paths that miss setup, hold buffers in front of hold misses, legalisation of the new
-# cells only), routing of the changed nets with every other net held as special wiring, the splice of their routes into the
-# patched design (flow/scripts/def_splice.py), and the merged database's extraction and timing. Each run is one more
-# round on the current 5_2_route.odb, which the previous one is kept beside as 5_2_route_pre_patch.odb. With
-# ECO_REROUTE_REPORT set to a detailed router's violation report, the nets it names are routed again as well, and
-# ECO_PATCH_TIMING=0 leaves the timing edits out.
+# Timing patch on the routed database (flow/scripts/eco_patch.tcl), the post-route stage of make signoff: extraction,
+# an edit session (hold buffers off paths that miss setup, hold buffers in front of hold misses, legalisation of the
+# new cells only), routing of the changed nets with every other net held as special wiring, the splice of their
+# routes into the patched design (flow/scripts/def_splice.py), and the merged database's extraction and timing.
+# The router's database is kept as 5_2_route_pre_patch.odb, and the patched one (5_5_patched.odb) replaces
+# 5_2_route.odb, the input of the flow's fill and finishing steps. The stamp holds the patched database's checksum,
+# so the stage runs again only when detailed routing has written a new database. With ECO_REROUTE_REPORT set to a
+# detailed router's violation report, the nets it names are routed again as well, and ECO_PATCH_TIMING=0 leaves the
+# timing edits out; make eco-patch runs one more round on the current 5_2_route.odb.
 PATCH_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_patch.tcl
-eco-patch: cell-list
-	test -s $(FLOW_RESULTS)/5_2_route.odb
+PATCH_STAMP := $(FLOW_RESULTS)/5_5_patch.sha1
+define patch_round
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_pre_patch.odb
 	ECO_PHASE=extract ECO_INPUT=5_2_route_pre_patch.odb ECO_OUTPUT=none $(ORFS_RUN) RUN_LOG_NAME_STEM=5_5_patch_extract
 	ECO_PHASE=edit ECO_INPUT=5_2_route_pre_patch.odb ECO_SPEF=eco_before.spef $(PATCH_RUN) RUN_LOG_NAME_STEM=5_5_patch_edit
 	ECO_PHASE=route $(PATCH_RUN) RUN_LOG_NAME_STEM=5_5_patch_route
 	python3 flow/scripts/def_splice.py $(FLOW_RESULTS)/eco_patch_edit.def $(FLOW_RESULTS)/eco_patch_routed.def \
 	  $(FLOW_RESULTS)/eco_patch_nets.txt $(FLOW_RESULTS)/eco_patch_merged.def
-	ECO_PHASE=merge ECO_OUTPUT=5_2_route.odb $(PATCH_RUN) RUN_LOG_NAME_STEM=5_5_patch_merge
-	ECO_PHASE=report ECO_OUTPUT=5_2_route.odb $(PATCH_RUN) RUN_LOG_NAME_STEM=5_5_patch_report
+	ECO_PHASE=merge ECO_OUTPUT=5_5_patched.odb $(PATCH_RUN) RUN_LOG_NAME_STEM=5_5_patch_merge
+	ECO_PHASE=report ECO_OUTPUT=5_5_patched.odb $(PATCH_RUN) RUN_LOG_NAME_STEM=5_5_patch_report
+	cp $(FLOW_RESULTS)/5_5_patched.odb $(FLOW_RESULTS)/5_2_route.odb
+endef
+
+patch: cell-list
+	test -s $(FLOW_RESULTS)/5_2_route.odb
+	if test -s $(PATCH_STAMP) && sha1sum --quiet -c $(PATCH_STAMP); then echo "patch: already applied"; else \
+	  $(MAKE) --no-print-directory eco-patch && sha1sum $(FLOW_RESULTS)/5_2_route.odb > $(PATCH_STAMP); fi
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(CELL_REPORT) $(FLOW_RESULTS)/5_route.odb
+
+eco-patch: cell-list
+	test -s $(FLOW_RESULTS)/5_2_route.odb
+	$(patch_round)
