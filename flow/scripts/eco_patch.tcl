@@ -6,13 +6,14 @@
 # into the patched design (flow/scripts/def_splice.py).
 #
 # Run through ORFS's "run" target (flow.mk, target eco-patch) in four sessions (ECO_PHASE):
-#   edit   reads ECO_INPUT (a routed database) and ECO_SPEF (its extraction), removes hold buffers from paths that miss
-#          setup where hold slack allows, puts hold buffers in front of endpoints that miss hold, legalises the new
-#          cells only, removes the wires of the nets that changed and of the nets named in ECO_REROUTE_REPORT (a
+#   edit   reads ECO_INPUT (a routed database) and ECO_SPEF (its extraction), buffers bare ports and far clock
+#          registers, repairs setup and hold with the resizer (slew and capacitance too with ECO_PATCH_SLEW=1), removes hold buffers from paths that
+#          miss setup where hold slack allows, puts hold buffers in front of endpoints that still miss hold, legalises
+#          the new and resized cells only, removes the wires of the nets that changed and of the nets named in ECO_REROUTE_REPORT (a
 #          detailed router's violation report), and writes eco_patch_edit.def and the list of those nets;
 #          ECO_PATCH_TIMING=0 leaves the timing edits out
-#   route  reads eco_patch_edit.def, makes every other routed net special, routes the listed nets and writes
-#          eco_patch_routed.def
+#   route  reads ECO_ROUTE_DEF (eco_patch_edit.def, or the spliced DEF of the earlier chunks), makes every other
+#          net special, routes the nets of ECO_ROUTE_NETS (one chunk of the list) and writes eco_patch_routed.def
 #   merge  reads the spliced DEF (eco_patch_merged.def), writes ECO_OUTPUT and extracts it
 #   report reads ECO_OUTPUT and the extraction and reports timing
 # Every figure printed before the merge session's extraction is an estimate.
@@ -196,6 +197,54 @@ proc eco_report_nets {block report} {
   return [dict keys $names]
 }
 
+# Pin box of a net (its instance pins and ports), in database units
+proc eco_net_pin_box {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
+    [tcl::mathfunc::max {*}$ys]]
+}
+
+# Nets in the order of their pin boxes' centres along bands of 25 um, alternately left to right and right to left, so
+# that each chunk of the route phase covers a compact part of the die
+proc eco_sort_nets {block names} {
+  set band [expr {25 * [$block getDbUnitsPerMicron]}]
+  set keyed {}
+  foreach name $names {
+    set box [eco_net_pin_box [$block findNet $name]]
+    if {$box eq ""} {
+      lappend keyed [list 0 0 $name]
+      continue
+    }
+    lassign $box x0 y0 x1 y1
+    set row [expr {(($y0 + $y1) / 2) / $band}]
+    set x [expr {($x0 + $x1) / 2}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $name]
+  }
+  set sorted {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend sorted [lindex $item 2]
+  }
+  return $sorted
+}
+
 if {$phase eq "edit"} {
   load_design $::env(ECO_INPUT) 5_1_grt.sdc
   set block [ord::get_db_block]
@@ -212,12 +261,29 @@ if {$phase eq "edit"} {
   if {!$timing} {
     puts "eco: timing edits left out (ECO_PATCH_TIMING=0)"
   } else {
+    # The resizer's edits come first. It ran on this block's routed database with its extraction in the post-route
+    # stage (runs/r09); it crashed in the global router's callbacks (signal 11 in GlobalRouter::addDirtyNet and in
+    # GlobalRouter::getPinGridPositions) when it ran after a buffer had been taken out in the database (runs/r11),
+    # so every database-level edit below follows it. Ports and far clock registers first (eco_touchup.tcl), so that
+    # the repair sees them as they will be, then slew and capacitance, setup, and hold.
+    puts "eco: [eco_port_buffers $block BUFx4_ASAP7_75t_L] port buffers"
+    puts "eco: [eco_clock_far_sinks $block [expr {60 * [$block getDbUnitsPerMicron]}] BUFx12_ASAP7_75t_L] far\
+      registers buffered"
+    # Slew and capacitance repair only with ECO_PATCH_SLEW=1: on r08's routed database it buffered 1,322 nets and
+    # left 6,886 nets to route, and the held-wire routing of those covered 20% of the die in 18 minutes at 3
+    # threads with 18.6 GB and still growing, so it was stopped (runs/r12)
+    if {[env_var_exists_and_non_empty ECO_PATCH_SLEW] && $::env(ECO_PATCH_SLEW)} {
+      repair_design_helper
+      eco_report "after repair_design"
+    } else {
+      puts "eco: slew and capacitance repair left out (ECO_PATCH_SLEW unset or 0)"
+    }
+    repair_timing_helper -setup
+    eco_report "after setup repair"
+    repair_timing_helper -hold
+    eco_report "after hold repair"
     puts "eco: [eco_unhold $block 60] hold buffers removed"
     eco_report "after hold buffer removal"
-    # The resizer is not used here. On a routed database with its extraction, repair_timing crashed the session in
-    # the global router's callbacks on its first resize (signal 11 in GlobalRouter::addDirtyNet, from a VT swap, and
-    # in GlobalRouter::getPinGridPositions, from buffer removal), with or without the router's guides in the
-    # database; with placement estimates under the extraction it stopped on EST-0104 (inconsistent parasitics).
     puts "eco: [eco_hold_buffers $block BUFx2_ASAP7_75t_L 8 100] hold buffers in front of endpoints"
     global_connect
     eco_report "after hold buffers"
@@ -250,6 +316,7 @@ if {$phase eq "edit"} {
     set dirty [lsort -unique [concat $dirty $extra]]
   }
   set touched [eco_remove_wires $block $dirty]
+  set dirty [eco_sort_nets $block $dirty]
   set stream [open $::net_list w]
   puts $stream [join $dirty "\n"]
   close $stream
@@ -260,26 +327,74 @@ if {$phase eq "edit"} {
 }
 
 if {$phase eq "route"} {
-  eco_patch_read_def $edit_def
+  # One chunk of the listed nets a session (ECO_ROUTE_NETS, a part of the list): ECO_ROUTE_DEF is the patched design
+  # with the earlier chunks' routes spliced in. The detailed router's memory grew by about 15 MB for each net it
+  # routed here, against a whole routing's 0.5 MB: a session with 3,265 nets had reached 8.7 GB at 10% of the die at
+  # 3 threads, and one with 6,886 nets 18.6 GB at 20% (runs/r12).
+  eco_patch_read_def $::env(RESULTS_DIR)/$::env(ECO_ROUTE_DEF)
   set block [ord::get_db_block]
-  set stream [open $net_list]
+  set stream [open $::env(RESULTS_DIR)/$::env(ECO_ROUTE_NETS)]
   set listed [dict create]
   foreach name [split [string trim [read $stream]] "\n"] {
     dict set listed $name 1
   }
   close $stream
 
-  # Held nets: every routed signal net that the edit did not touch becomes special, its wire turned into special
-  # boxes of the same shapes and vias
+  # The chunk's region: its nets' pin boxes, and 15 um around them
+  set margin [expr {15 * [$block getDbUnitsPerMicron]}]
+  set region {}
+  dict for {name value} $listed {
+    set box [eco_net_pin_box [$block findNet $name]]
+    if {$box eq ""} {
+      continue
+    }
+    if {$region eq ""} {
+      set region $box
+    } else {
+      lassign $region rx0 ry0 rx1 ry1
+      lassign $box x0 y0 x1 y1
+      set region [list [expr {min($rx0, $x0)}] [expr {min($ry0, $y0)}] [expr {max($rx1, $x1)}] [expr {max($ry1, $y1)}]]
+    }
+  }
+  lassign $region rx0 ry0 rx1 ry1
+  set rx0 [expr {$rx0 - $margin}]
+  set ry0 [expr {$ry0 - $margin}]
+  set rx1 [expr {$rx1 + $margin}]
+  set ry1 [expr {$ry1 + $margin}]
+  puts [format "eco: chunk region %.1f %.1f %.1f %.1f um" [expr {$rx0 / 1000.0}] [expr {$ry0 / 1000.0}] \
+    [expr {$rx1 / 1000.0}] [expr {$ry1 / 1000.0}]]
+
+  # Held nets: every routed signal net outside the chunk whose pins lie within 5 um of the region becomes special,
+  # its wire turned into special boxes of the same shapes and vias. The router's memory grew with the held shapes
+  # of the whole die, so routed nets farther away, and listed nets of later chunks (still without wires), become
+  # special without shapes in this session, and neither router routes them. Only the chunk's nets are taken from
+  # this session's DEF.
   set held 0
   set boxes 0
+  set later 0
+  set away 0
+  set reach [expr {5 * [$block getDbUnitsPerMicron]}]
   foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $listed [$net getName]]} {
       continue
     }
     set wire [$net getWire]
     if {$wire eq "NULL"} {
+      if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        $net setSpecial
+        incr later
+      }
       continue
+    }
+    set box [eco_net_pin_box $net]
+    if {$box ne ""} {
+      lassign $box x0 y0 x1 y1
+      if {$x1 + $reach < $rx0 || $x0 - $reach > $rx1 || $y1 + $reach < $ry0 || $y0 - $reach > $ry1} {
+        odb::dbWire_destroy $wire
+        $net setSpecial
+        incr away
+        continue
+      }
     }
     set swire [odb::dbSWire_create $net ROUTED]
     set itr [odb::dbWirePathItr]
@@ -312,7 +427,11 @@ if {$phase eq "route"} {
       incr open
     }
   }
-  puts "eco: $held nets held as special wiring ($boxes shapes), $open nets to route ([dict size $listed] listed)"
+  puts "eco: $held nets held as special wiring ($boxes shapes), $away routed nets away from the region left out,\
+    $later nets left to later chunks, $open nets to route ([dict size $listed] listed)"
+  if {$open != [dict size $listed]} {
+    puts "eco: [expr {$open - [dict size $listed]}] more nets to route than listed"
+  }
 
   source $::env(FASTROUTE_TCL)
   global_route -allow_congestion -congestion_iterations 10 -verbose \
