@@ -112,3 +112,12 @@ Runs
      - patch: 169 router violations (r10's 166 and 3 corner spacings), 11 DRC markers, 24 LVS shorts
      - patch: 147 hold buffers in, 5 out
      - r11_pin_edge_strips.rst
+   * - make signoff from an empty build folder, with the timing patch as post-route stage
+     - GDS and full sign-off, one command (5 h 21 min)
+     - -15.7 (signoff, 1 endpoint); -59.8 after detailed routing
+     - -15.7 (signoff)
+     - -14.7 at FF, -10.9 at SS (signoff); -139.7 after detailed routing
+     - 892 after ten iterations
+     - 6 router violations after iteration 20; after the patch 584 in sign-off's routing check, 68 DRC markers beyond a stock block's, 142 LVS shorts
+     - patch: 1,425 instances new, resized or moved (1,402 hold buffers), 2,630 nets routed in 3 chunks
+     - r12_make_signoff.rst

@@ -438,7 +438,7 @@ if {$phase eq "route"} {
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_patch.rpt
 
   # Without the grid's via repair: the main run's routing already made it, and the patch leaves the grid alone
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_patch_drc.rpt -verbose 1 {*}[eco_detailed_route_args 0]
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_route_eco_patch_drc_$::env(ECO_ROUTE_NETS).rpt -verbose 1 {*}[eco_detailed_route_args 0]
   write_def $routed_def
   exit
 }

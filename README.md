@@ -12,18 +12,18 @@ It is one flat hard macro on ASAP7 at 800 MHz, built with a yield-approved subse
 
 The RTL is frozen (commit f0af422): 48,297 standard cells of 6,920 um2 and 16 SRAM macros at synthesis, and a die of
 184.896 x 154.170 um (46.3% starting utilization at 1.2:1), as the specification's Floorplan section derives. The
-routed figures come from the full sign-off run (signoff 1.6d, runs/signoff.csv) on the patched database of runs/r11:
-r08's routed database (flow of commit d000877), taken through the post-route stage as commit e6ca260 has it (runs/r10),
-then through one round of the timing patch (flow/scripts/eco_patch.tcl as in the commit that records r11) and the
-finishing steps. The SRAM has only a typical-corner view, so every timing, power and IR figure through a bank is an
-estimate.
+routed figures come from one `make signoff` run from an empty build folder (runs/r12, the flow of commit 0ffd312 with
+the patch's report file named per chunk as in the commit that records r12; signoff 1.6d, without --record). Where
+the last full recorded sign-off (runs/signoff.csv: r10's database after the earlier post-route stage and one patch
+round by hand, runs/r11) read better, its figure follows in brackets. The SRAM has only a typical-corner view, so
+every timing, power and IR figure through a bank is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | peak lookup rate | at least 25.6 G lookups/s | 25.6 | signoff bench, workload run |
 | conflict-free latency | at most 10 cycles | 8 | signoff bench, workload run |
-| core clock at SS, 0.63 V, 100 C | 1.25 ns, 35 ps setup uncertainty | -22.4 ps on fill_tvalid to the tail register's clock gate (2 endpoints, 0.04 ns in all); r10 before the patch: -171.4 ps | signoff slack, runs/r11 |
-| hold at SS and FF | 8 ps uncertainty | met at SS, TT and FF in both modes (r10 before the patch: -50.0 ps at FF) | signoff slack, runs/r11 |
+| core clock at SS, 0.63 V, 100 C | 1.25 ns, 35 ps setup uncertainty | -15.7 ps on bank 13's write_data[30] (1 endpoint); -59.8 ps before the timing patch | signoff slack, runs/r12 |
+| hold at SS and FF | 8 ps uncertainty | -14.7 ps at FF (12 endpoints), -10.9 ps at SS (2); -139.7 ps before the patch (r11: met) | signoff slack, runs/r12 |
 | synthesized instances | at most 100,000 (planned 50,000) | 48,313 | runs/r06 |
 | instances after the clock tree | about 50,000 | 64,789 (59,877 standard, 4,896 taps, 16 SRAMs) | runs/r07 |
 | banned cells | 0 on every netlist | 0 (synthesis, placement, clock tree, route, final) | scripts/cell_report.py |
@@ -32,47 +32,42 @@ estimate.
 | scan | 8 chains | 8 chains of 1,001 or 1,002 flops, stitched by clock branch | scripts/scan_shift_sim.py |
 | line and branch coverage | 90% each | 99.5% and 99.4% | signoff coverage |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (1 set aside), 19 of 20 | signoff mutants |
-| global route overflow | none | 1,352 gcell edges after ten iterations in the post-route stage, left to the detailed router (r08: 885; r11 with pin-edge strips: 741) | runs/r10, runs/r11 |
-| detailed routing | no violation | 169 router violations: 166 after iteration 20 of the post-route stage, 161 of them at bank 6's pin-edge corner facing the band, and 3 corner spacings from the timing patch | runs/r10, runs/r11, signoff routing |
-| reserved M7 tracks | no block wire or via | none on the routed database | scripts/check_m7.py, runs/r10 |
-| slew and capacitance | Liberty and SDC limits | 1,170 pins over the slew limit at SS (worst 0.93 ns against 0.32 ns), 2 over the capacitance limit; every port buffered | signoff electrical |
-| port register skew | 62.5 ps from the mean | 32.7 ps; one clock pin at 61.9 ps of slew at TT (limit 60 ps) | signoff clocks |
-| DRC | no class beyond a stock block's | 11 markers beyond a stock block's on 61 of 304 windows, all at the router's violations at bank 6's corner | signoff drc |
-| LVS | clean | 24 shorts (the router's) | signoff lvs |
-| static IR drop | 3% a rail | 1.27% (8.9 mV) on VDD, 0.77% on VSS at TT, 55.6 mW of which 36.8 mW in the SRAMs (estimate) | signoff ir, power |
+| global route overflow | none | 892 gcell edges after ten iterations, left to the detailed router (r08: 885) | runs/r12 |
+| detailed routing | no violation | 6 after the main run's iteration 20; 584 in sign-off's routing check after the timing patch, nearly all between patched and held nets (r11: 169) | runs/r12, signoff routing |
+| reserved M7 tracks | no block wire or via | none on the routed database | scripts/check_m7.py, runs/r12 |
+| slew and capacitance | Liberty and SDC limits | 11,374 pins over the slew limit at SS (worst 1.04 ns against 0.32 ns), 1 to 3 over the capacitance limit; every port buffered (r11: 1,170 slew pins) | signoff electrical, runs/r12 |
+| port register skew | 62.5 ps from the mean | passes; 11 clock pins over 60 ps of slew at TT (worst 165.8 ps) (r11: one at 61.9 ps) | signoff clocks, runs/r12 |
+| DRC | no class beyond a stock block's | 68 markers beyond a stock block's on 61 of 304 windows, M2 and M3 corner-to-corner spacings and four M4 and M5 spacings at the patch's routes (r11: 11) | signoff drc, runs/r12 |
+| LVS | clean | 142 shorts, the patch's router against held wires (r11: 24) | signoff lvs, runs/r12 |
+| static IR drop | 3% a rail | passes; 55.4 mW (estimate) | signoff ir, power, runs/r12 |
 | M8 and M9 only for power | no signal above M7 | 42,487 um of signal wire on M7, none above | signoff routing |
 
 ## Status
 
 Not signed off. Closed: specification, reference model, protocol models, frozen RTL, testbench with coverage and
 mutants, approved cell list with its report, constraints for func and shift, floorplan with the frozen outline, pins,
-M7 reservation, scan chains, placement, the clock tree, global and detailed routing, the post-route stage, a timing
-patch, GDS, and the full sign-off run on the patched database (runs/r11). On it the floorplan check, the scan shift
-simulation, the four-state reset check and the M7 check pass, and sign-off passes equivalence, the RTL match,
-structure, crossings, placement, macros, grid, power, IR drop, corners, parasitics, the constraint checks, gate-level
-simulation, the bench on the final netlist, coverage and mutants, in both modes, and hold at every corner. Verdict
-SIGNOFF OPEN: everything that fails is in signoff/pending with its figure: routing (169 router violations, 161 of
-them at one corner of bank 6's pin edge), drc (11 markers there), lvs (24 shorts, the router's), slack (setup -22.4
-ps on one clock gate enable), electrical (1,170 slew pins at SS) and clocks (one clock pin 1.9 ps over its slew limit
-at TT). `make signoff` as one command has not run end to end: its steps ran one by one (runs/r10, runs/r11).
+M7 reservation, scan chains, placement, the clock tree, global and detailed routing, the timing patch as the flow's
+post-route stage, GDS, and `make signoff` run end to end as one command from an empty build folder in 5 h 21 min at
+12 threads (runs/r12). On its database the floorplan check, the scan shift simulation, the four-state reset check
+and the M7 check pass, and sign-off passes equivalence, the RTL match, structure, crossings, placement, macros, grid,
+power, IR drop, corners, parasitics, the constraint checks, gate-level simulation, the bench on the final netlist,
+coverage and mutants, in both modes. Verdict SIGNOFF OPEN: everything that fails is in signoff/pending with its
+figure: routing (584 violations, nearly all between the patch's nets and the wires it held), drc (68 markers there),
+lvs (142 shorts), slack (setup -15.7 ps at one endpoint, hold -14.7 ps at FF), electrical (11,374 slew pins at SS)
+and clocks (11 clock pins over their slew limit at TT).
 
-The post-route stage routes the whole block again (5 h 50 min of detailed routing in r10), so the flow from the tree
-to sign-off does not fit one eight-hour session. The timing patch (flow/scripts/eco_patch.tcl, `make eco-patch`, not
-yet in the flow) routes only the nets it changes, with every other net held as special wiring: on r10's database it
-removed 5 hold buffers from the worst setup path, put 147 hold buffers in front of hold misses and routed its 196
-nets in 11 minutes, taking setup from -171.4 to -22.4 ps and hold from -50.0 ps to met. It does not resize, repair
-slew or clear the router's violations: rerouting the 103 nets of those violations with their neighbours held was
-stopped after an iteration with 7,191 violations (runs/r11).
-
-r11 ran the whole flow again with strips of 50% placement density in front of the east opening's pin edges and a
-20 ps setup reserve for hold repair. Global route overflowed on 741 edges (r08: 885), but detailed routing converged
-far more slowly than r08's (513 violations after iteration 10 and 187 after iteration 15; r08: 100 after iteration 9
-and 27 after iteration 14; 184 after iteration 16), all at the band-facing corners of the pin edges around the east
-opening, and was still running when this was written; it ends with the session, without a routed database. The strips are out of the committed floorplan again; the setup reserve stays, not yet
-judged after routing.
+The main run's detailed routing now ends nearly clean (6 violations after iteration 20, 2 h 35 min at 12 threads),
+but the routed database misses hold by 139.7 ps at 1,024 endpoints and slew at 11,356 pins. The timing patch
+(flow/scripts/eco_patch.tcl) repairs setup and hold on the extraction with the resizer and routes only the nets it
+changed, a chunk of 1,000 nets a session, with the wires of the chunk's region held: 1,402 hold buffers and 2,630
+nets in 65 minutes. Its router may not move the held wires and checks without corner spacing against them, which is
+where the layout's misses come from; it leaves slew repair out, since that left 6,886 nets to route on r08's
+database. The earlier post-route stage, which routes the whole block again (make eco, 5 h 50 min of detailed routing
+in r10), is no longer part of make signoff. Next: meet hold and slew before routing, so that the patch has little to
+route, and let the patch reroute the held wires next to its new cells.
 
 make views writes the hand-off views (GDS, abstract, a timing model for each corner from a session of its own,
-netlist, SPEF, SDC); they were written from the patched database for this sign-off run. No top has read them yet.
+netlist, SPEF, SDC); make signoff wrote them from r12's database. No top has read them yet.
 
 Known weaknesses:
 
@@ -88,21 +83,31 @@ Known weaknesses:
   84 ps early in r11 (runs/r11); hold repair covers it.
 - The resizer's hold repair before routing judges setup on estimated parasitics. In r10's database it left nine hold
   buffers on the path from req_valid to u_queue.req_ready, which then missed setup by 171.4 ps while its hold slack
-  at FF was +124 ps (runs/r10). r11 runs hold repair with a 20 ps setup reserve; whether that holds after routing
-  is not yet known.
+  at FF was +124 ps (runs/r10). With a 20 ps setup reserve for hold repair, r12's routed database missed setup by
+  59.8 ps (r08 without it: 103.2 ps), but hold by 139.7 ps at 1,024 endpoints (r08: 82.0 ps at 1,135), all left to
+  the timing patch (runs/r12).
 - Hold repair after routing stops (RSZ-0064) at -45 ps on scan hops between a free-running and a gated clock branch
   (runs/r09). The stage's own touch-up in front of such endpoints was meant to keep 100 ps of setup slack, but its
   reserve was passed in seconds where the slack is read in ps, so it let every endpoint with any setup slack through
   (found while writing the patch stage; fixed, runs/r11). r10's database was made with the fault.
-- The post-route stage routes the whole block again, and on the repaired netlist its detailed routing converges
-  more slowly than the main run's (166 violations at iteration 20 against 20, runs/r10); with it, the flow from the
-  tree to sign-off needs more than one eight-hour session. Repair at the global-route stage missed setup by 123.5 ps
-  once the repaired netlist was routed again (runs/r10). Of r08's 11,346 slew violations after routing, 79% lie
-  within 30% of the limit, and the repairs before routing run without a slew margin.
+- The timing patch that is now make signoff's post-route stage routes its nets around held wires, which the router
+  cannot move: in r12 its 2,630 nets (1,402 hold buffers' among them) left 220 router violations, most of them M2
+  shorts at the new cells' pins, where the main routing had left 6 (runs/r12). The earlier post-route stage (make
+  eco), which routes the whole block again, took 5 h 50 min and left 166 (runs/r10). Repair at the global-route
+  stage missed setup by 123.5 ps once the repaired netlist was routed again (runs/r10).
+- Slew is not repaired after routing: the patch's slew repair (ECO_PATCH_SLEW) left 6,886 nets to route on r08's
+  database, more than the held-wire routing took in one session, so it is off, and r12's final database has 11,374
+  pins over the slew limit at the patch's own estimate. Of r08's 11,346 slew violations after routing, 79% lie within
+  30% of the limit, and the repairs before routing run without a slew margin.
+- On r08's database the resizer printed 187 hold buffers inserted while the patch's DEF held 1,730 new resizer hold
+  buffers (runs/r12). Which figure is right for that session was not found out; the patch counts its changes from
+  the database.
+- A chunk's region is the box of its nets' pins and grows with its longest net: in r12 all three spanned the die's
+  width, and each session held 42,576 to 58,786 nets (runs/r12).
 - In sessions on a routed database, the resizer's repair_timing crashed in the global router's callbacks (signal
-  11) and, with placement estimates under the extraction, stopped on EST-0104, so the patch stage makes its edits in
-  the database without the resizer: it removes hold buffers and inserts BUFx2 hold buffers, and does not resize
-  (runs/r11).
+  11) after a buffer had been removed in the database, and with placement estimates under the extraction it stopped
+  on EST-0104 (runs/r11). The patch therefore runs the resizer on the extraction first and makes its database-level
+  edits after it; in that order it has not crashed (runs/r12).
 - The patch's router treats held nets as special wiring and did not apply M3's corner spacing against it: the
   patched database has 3 such violations that r10's did not (runs/r11).
 - The patched database was read back from DEF, which drops the router's guides and the grid's supply connection
@@ -129,9 +134,9 @@ on a fresh clone of commit 71704e6 with an empty HOME, at three threads for the 
 | command | what it does |
 |---|---|
 | `make synth`, `make place`, `make cts`, `make route`, `make final` | flow stages, each with the banned-cell and Vt report |
-| `make eco` | post-route repair on the routed database: extraction, repair with port, clock and hold touch-ups, then routing again (runs/r09) |
-| `make eco-patch` | timing patch on the routed database, routing only its own nets with the rest held (not yet part of the flow, runs/r11) |
-| `make signoff` | route, post-route repair, finishing and GDS, the own checks, the views, then the whole sign-off (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make eco` | the earlier post-route stage, no longer in make signoff: extraction, repair with port, clock and hold touch-ups, then routing the whole block again (runs/r09, runs/r10) |
+| `make patch` | the post-route stage of make signoff: PATCH_ROUNDS rounds of the timing patch on the router's database, routing only the changed nets, a chunk a session, with the rest of the chunk's region held (runs/r12); `make eco-patch` runs one more round |
+| `make signoff` | route, the timing patch, finishing and GDS, the own checks, the views, then the whole sign-off (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv); from an empty build folder it took 5 h 21 min at 12 threads (runs/r12) |
 | `make model` | Murphi models of the replay pipeline and the APB-to-core handshake (outside CI) |
 | `make layout-image` | runs/layout.png from the final database (LAYOUT_ODB picks another) |
 | `make grt-repair-trial` | trial of timing repair at the global-route stage, from the tree's database, in build/grt_trial (not part of the flow, runs/r10) |
