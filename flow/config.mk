@@ -68,8 +68,9 @@ export POST_PDN_TCL = $(wildcard $(FLOORPLAN_DIR)/m7_reserve.tcl)
 export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_TIMING_DRIVEN = 0
 
-# Scan chains are stitched by location once global placement has placed the flops
-export POST_GLOBAL_PLACE_TCL = $(GRIMMA_ROOT)/flow/scripts/scan_stitch.tcl
+# Scan chains are stitched by location once global placement has placed the flops, and the output port
+# buffers are put at their pins
+export POST_GLOBAL_PLACE_TCL = $(GRIMMA_ROOT)/flow/scripts/post_global_place.tcl
 
 # Clock tree: timing repair runs in our own hook, after the SDC is read again with the tree built
 export SKIP_CTS_REPAIR_TIMING = 1
