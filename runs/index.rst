@@ -159,3 +159,21 @@ Runs
      - 3 router violations after iteration 20; patch session 466; sign-off: 765 routing violations, 104 DRC markers beyond a stock block's, 37 LVS shorts
      - 63,219 standard cells after global route; patch: 38 instances new, resized or moved, 18 swapped
      - r14_threshold_swaps.rst
+   * - closure flow from synthesis (make signoff, --record), hold margin 20 ps at global route, patch of threshold swaps only, detailed routing to iteration 30
+     - GDS and full sign-off, one command (3 h 32 min): SIGNOFF FAIL (slack: hold; lvs and drc rows stale), open routing, clocks, electrical; views check 24 passed, 2 failed
+     - +19.4 on the router's database (extraction, flow constraints), +19.4 after the patch; +14.0 (signoff)
+     - 0
+     - -21.4 on the router's database (TNS -68.3), -21.4 after the patch (TNS -51.1); -21.4 (signoff, 5 endpoints)
+     - 95 after ten iterations
+     - 3 router violations after iteration 30; sign-off: 3 routing violations, no DRC marker beyond a stock block's, LVS clean
+     - 67,689 standard cells after global route (9,297 hold buffers); patch: 9 threshold swaps, no cell added or moved
+     - r15_make_signoff.rst
+   * - trials on r15's inputs: output port buffers at their pins; cluster diameter of 25 um for the tree
+     - global route (port buffers); clock tree (diameter)
+     - tree's stage, placement estimates at SS: +56.8 (r15: +59.0)
+     - not judged
+     - tree's stage at SS: -12.5 (r15: -13.3); 2,207 hold buffers with the 25 um diameter (r15: 2,029)
+     - 94 (port buffers)
+     - not run
+     - 66,794 standard cells after global route (port buffers)
+     - r15_make_signoff.rst
