@@ -145,6 +145,27 @@ among the eight whose sinks lie farthest from their buffer (all under 36 um, r15
 (r15: 310.7 to 383.4 ps), wider for the port registers' 62.5 ps limit, and the tree left 2,207 hold buffers (r15:
 2,029). The option stays out; the wide leaf net needs a fix of its own in the tree's stage.
 
+Trial: far registers of the free-running leaf nets on leaf buffers of their own
+-------------------------------------------------------------------------------
+
+flow/scripts/leaf_split.tcl, at the start of the tree's hook: each register of a clknet_leaf_*_clk_regs net farther
+than 30 um from its leaf buffer moves to a copy of that buffer, driven from the buffer's own input net and placed at
+the far group's centre. The tree's stage on the trial placement with the output buffers at their pins (8 threads),
+against the same stage without it; ``make clock-report``'s script on each database, and OpenSTA at FF on placement
+estimates with flow/scripts/set_rc.tcl in a session of our own::
+
+    figure                                     without           with the split
+    registers moved                            -                 5, on 3 of 36 leaf nets, to 5 copies
+                                                                 (farthest 57.2 um from its buffer before)
+    clk_regs registers over 30 um from buffer  5                 0
+    flops' clock arrival at SS                 293.9 to 373.6    293.8 to 378.0 ps
+    hold buffers after the tree                1,964             1,807 (96 to 59 SRAM, 142 to 141 scan)
+    worst hold at FF, TNS                      -12.8 ps, -195.4  -13.5 ps, -201.3 ps
+
+In this placement request_sync.stage1 sits on a leaf net near its buffer and meets hold by 9.3 ps either way, so the
+trial shows the split's cost and reach, not the repair of r15's miss; the split removes the long leaf wires that made
+that miss and the clock slew misses. It goes into the flow; the next full run judges it.
+
 Findings
 --------
 
@@ -159,8 +180,7 @@ Findings
 Next
 ----
 
-- A run with the output buffers at their pins (commit b7e3e99), which the views check must judge.
 - Global route's hold margin judged separately for scan hops and for functional paths, or back to 15 ps with the
   remaining misses left to a post-route stage that routes inside the detailed router's own session.
-- The wide free-running leaf net split in the tree's stage, before timing repair, so that its far registers hang on a
-  leaf near them.
+- The next full run, with the output buffers at their pins and the free-running leaf nets split (both in the flow
+  now), judges the views check's model arcs, the hold misses and the clock slew misses.
