@@ -8,11 +8,9 @@ register file, and takes the fill stream and APB on its south edge. Its ports an
 Grimma-TLU interface. The response port has no ready, and the DSP's load pipeline must take a response in each cycle
 in which ``rsp_valid`` is 1.
 
-The figures below come from the full run ``make signoff`` of runs/r12, and from the views check on that run's
-database (``make views-check``). A later full run, runs/r14, passed sign-off's slack check (setup +34.2 ps, hold
-+2.3 ps) but is not signed off either; its views passed the pin, M7 and constraint parts of the views check and failed its model-arc part (the clock-to-output arcs of ``rsp_valid`` differ from the routed database's own timing by 7 to 10 ps at both corners, against the 5 ps tolerance stated below), and the
-figures here have not yet been taken again from it. Where a figure rests on the typical-only SRAM model it is marked
-as an estimate.
+The figures below come from the full run ``make signoff`` of runs/r15, and from the views check on that run's
+database (``make views-check``). That block is not signed off (see Known limitations), and its views are those of a
+block still open. Where a figure rests on the typical-only SRAM model it is marked as an estimate.
 
 Pin order
 =========
@@ -75,8 +73,7 @@ the core can copy MODE while it changes.
 
 Each reset pin must be held low for at least three cycles of its own clock with that clock running, and at power-up
 both pins must be low together. The core stays in reset until the APB side has been through its own reset, so the
-two pins can be released in either order. The block of r12 was built before that guard, and its views need ``rst_n``
-to stay low until ``presetn`` has been low for three ``pclk`` cycles. After any reset ``req_ready`` and ``fill_tready`` stay low
+two pins can be released in either order. After any reset ``req_ready`` and ``fill_tready`` stay low
 until the core has fetched its mode over APB, so the APB side must be out of reset with ``pclk`` running before the
 block takes traffic.
 
@@ -158,32 +155,34 @@ insertion delay below. The port registers lie within the given distance of the m
      - port registers (ps)
    * - ``clk``
      - SS
-     - 292.5
-     - 463.7
-     - 712.1
-     - 34.3
+     - 232.0
+     - 325.7
+     - 409.9
+     - 65.1
    * - ``clk``
      - FF
-     - 192.4
-     - 280.8
-     - 415.4
-     - 34.7
+     - 153.2
+     - 205.7
+     - 311.4
+     - 64.6
    * - ``pclk``
      - SS
-     - 58.2
-     - 90.8
-     - 105.1
-     - 30.6
+     - 59.9
+     - 100.2
+     - 94.7
+     - 15.0
    * - ``pclk``
      - FF
-     - 37.1
-     - 57.3
-     - 80.2
-     - 28.7
+     - 38.3
+     - 63.0
+     - 70.3
+     - 14.5
 
-The mean and the port registers' distance from it come from sign-off's clocks check in r12, and the earliest and
-latest arrival from the views check on r12's database, where they equal the models' clock tree arcs. At SS the
-earliest ``clk`` arrival is at bank 13's SRAM clock pin and the latest at an address register of bank 9.
+The mean and the port registers' distance from it come from sign-off's clocks check in r15, which applies its late
+derate to the arrivals, and the earliest and latest arrival from the views check on r15's database, which applies
+none, as the models carry none; that is why the mean of ``pclk`` at SS lies above the latest. The earliest and
+latest equal the models' clock tree arcs. At 65.1 ps the ``clk`` port registers of r15 miss the 62.5 ps limit, at 7
+of 2,649 registers (the worst is ``gather_pipe.u_queue.write_select[0]``); r12 had 34.3 ps.
 
 M7 reservation
 ==============
@@ -193,7 +192,7 @@ router's M7 grid, x = 0.016 + 0.064k um from the die origin (the lower left corn
 first reserved track is at x = 0.144 um and the last at 184.848 um, 963 tracks every 0.192 um. The LEF abstract
 obstructs all of M7 but an opening of 0.096 um centred on each reserved track, so a top wire there must have the
 minimum width of 0.032 um. The block's own router is kept off these tracks, and ``scripts/check_m7.py`` found no block
-wire or via on them in r12. The block's via stacks from its M9 straps down to the cells stand between the reserved
+wire or via on them in r15. The block's via stacks from its M9 straps down to the cells stand between the reserved
 tracks.
 
 Power
@@ -203,7 +202,7 @@ The block's supply pins are its M9 straps, 34 for VDD and 34 for VSS. They are 1
 the block, and alternate every 2.7 um, so each rail repeats every 5.4 um. M8 carries the block's horizontal straps and
 appears in the abstract as an obstruction. Signals stay on M1 to M7.
 
-On the bench's workload at TT the block takes 55.4 mW, of which 36.9 mW is in the 16 banks (sign-off power, r12, an
+On the bench's workload at TT the block takes 57.45 mW, of which 36.83 mW is in the 16 banks (sign-off power, r15, an
 estimate). The kit's SRAM Liberty charges 1.345 pJ a clock edge and 129 uW of leakage, about 2.3 mW a bank at 800 MHz,
 which is above the 1.5 mW a macro that the requirement assumes. We suggest the SoC power budget takes 2.3 mW a bank as
 well.
@@ -220,15 +219,15 @@ the SoC's grid down to the block's M9 pins. The block's own share is measured wi
      - left to the SoC at each block
      - limit
    * - VDD
-     - 1.24% (8.7 mV)
-     - 1.76% (12.3 mV)
+     - 1.12% (7.86 mV)
+     - 1.88% (13.1 mV)
      - 3% (21 mV at 0.7 V)
    * - VSS
-     - 0.73% (5.1 mV)
-     - 2.27% (15.9 mV)
+     - 0.87% (6.11 mV)
+     - 2.13% (14.9 mV)
      - 3% (21 mV at 0.7 V)
 
-The block's drop comes from sign-off's ir check in r12 and is an estimate. It holds only when the SoC feeds all 68
+The block's drop comes from sign-off's ir check in r15 and is an estimate. It holds only when the SoC feeds all 68
 straps. A grid that reaches only some of them leaves the block a larger drop and the SoC a smaller share.
 
 Views
@@ -269,9 +268,14 @@ The views check (``scripts/check_views.py``) reads the views back as an integrat
 order, edges and layers above, the M7 obstruction to the reserved tracks, and M8 and M9 to supply shapes only. It times
 the routed database in OpenSTA with the same constraints, one corner a session, and requires every arc of both models
 to lie within 5 ps of the block's own figure, with output arcs read at the pin capacitance plus the budget load. On
-r12's database all 26 of its items pass. The input and insertion arcs agree within 0.01 ps. The clock-to-output arcs
-are up to 4.3 ps early at SS and 4.1 ps at FF (``fill_tready``), because the model puts the load at the driver and
-not at the end of the port's own wire. Planted faults fail the check, each on its own item: a swapped pin, an
+r15's database 24 of its 26 items pass. The input and insertion arcs agree within 0.01 ps, and 1,128 of the 1,130
+clock-to-output arcs at each corner within 5 ps. The two that fail are those of ``rsp_valid``: the models give 605.8
+and 587.7 ps at SS (rise, fall) where the block's timing gives 623.5 and 606.7 ps, and 391.2 and 386.3 ps at FF
+against 412.1 and 407.5 ps. The models are 18 to 21 ps early there, on the unsafe side for setup at the top. The
+cause is the 110 um wire between that output's buffer and its pin in r15's placement: the model holds the buffer's
+delay over a lumped load, without the wire's resistance. The flow now places every output buffer at its pin, and the
+views of the next full run will show whether that closes the gap; until then the SoC should time ``rsp_valid`` with
+21 ps more than the models give, or flat. Planted faults fail the check, each on its own item: a swapped pin, an
 obstructed reserved track, a setup arc moved by 20 ps, a signal pin on M9, the shift constraints replaced by those of
 ``func`` and a sign-off report of another GDS.
 
@@ -280,16 +284,18 @@ Estimates
 
 The SRAM has only a typical view (0.7 V, 25 C). The power and IR figures above rest on it and are estimates, and so is
 the timing of every path through a bank inside the block. No port path passes through a bank, so the models' port arcs
-do not rest on it. The earliest ``clk`` arrival is at an SRAM clock pin, whose load comes from that view.
+do not rest on it. The SRAM clock pins' loads, part of the ``clk`` tree's arrivals, come from that view as well.
 
 Known limitations
 =================
 
-- The block is not signed off. Sign-off of r12 is open on routing (584 violations), DRC (68 markers), LVS (142 shorts),
-  internal setup (-15.7 ps at SS on one endpoint) and hold (-14.7 ps at FF on 12 endpoints), slew and clock pin slew.
-  The views come from this database and carry these faults. Its output setup and hold checks pass at every corner.
-- The models give one clock-to-output figure for each edge, the latest. The earliest is up to 18.7 ps sooner at FF
-  and 33.1 ps at SS (``scan_out[2]``), and a hold check at the top on the block's outputs must keep that margin.
+- The block is not signed off. Sign-off of r15 is open on hold (-21.4 ps at FF on 5 scan inputs), routing (3
+  violations at SRAM pins), slew (3 pins at SS), clock pin slew (2 pins at TT) and the ``clk`` port registers' spread
+  (65.1 ps against 62.5 ps at 7 registers); LVS and DRC pass. The views come from this database and carry these
+  faults. Its output setup and hold checks pass at every corner.
+- The models' clock-to-output arcs of ``rsp_valid`` are 18 to 21 ps early (Views, above).
+- The models give one clock-to-output figure for each edge, the latest. The earliest is up to 22.4 ps sooner at FF
+  and 34.4 ps at SS (``req_ready``, r15), and a hold check at the top on the block's outputs must keep that margin.
 - The input arcs are single values, taken with a sharp edge at the pin. The slew of the SoC's driver is not in them.
 - The models carry no on-chip variation. The top's derates apply to their arcs as to any cell.
 - The models are for ``func`` only. Scan shift at the top is timed flat, with the netlist, the parasitics and
