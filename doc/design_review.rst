@@ -4,7 +4,9 @@ Grimma-TLU design review
 
 The plan was reviewed against the requirements before design work began, and a second review of the plan later added
 DR-9 to DR-12. DR-13 came from the four-state reset check on the frozen RTL. CR-1 to CR-4 came from a review of the
-split clock gates and the reset hold, given the requirements, the specification and the two changes. Each finding
+split clock gates and the reset hold, given the requirements, the specification and the two changes. LS-1 to LS-5
+came from a review of a proposed split of the free-running tree's wide leaf nets, given the same documents and the
+change, which led to its withdrawal. Each finding
 below has the case that failed, its severity, the fix now in the Grimma-TLU specification, and the test or run that
 covers it. Bench runs are named by their ``+test`` value.
 
@@ -165,6 +167,44 @@ covers it. Bench runs are named by their ``+test`` value.
      - low
      - None in the flow yet. Hold repair covers the spread, and the clock report gives it.
      - ``make clock-report`` on each run's tree, gate-to-register spread
+   * - LS-1
+     - r15's tree database with the split applied: the capture clock of ``read_cdc.request_sync.stage1`` moves by
+       0.6 ps at FF on placement estimates, because its launch register sits on another leaf net about 39 ps earlier.
+       The split would not have removed r15's hold miss there, and the trial placement had no such wide net to show
+       it. The trial's 157 fewer hold buffers came with different SRAM clock taps and cannot be credited to it.
+     - high
+     - Split withdrawn from the flow. The scan hop itself needs the fix (hold repair on that scan input, or chains
+       ordered after the tree).
+     - the next full run's hold check at ``request_sync.stage1/SI``; runs/r15
+   * - LS-2
+     - Each copy loads its parent clock net with up to 75 um of wire and a BUFx24 input. In the trial the other leaf
+       nets under the same parents arrived 10.6 to 16.5 ps later at SS, with nothing to rebalance them, while the
+       ``clk`` port registers already miss their 62.5 ps limit by 2.6 ps.
+     - medium
+     - Withdrawn with LS-1. A later fix should move far registers to an existing leaf net of matching arrival nearby.
+     - ``make clock-report`` and sign-off's clocks check on the run that carries such a fix
+   * - LS-3
+     - All groups but one held a single register, each on its own BUFx24. Registers 30.1 and 30.6 um from their
+       buffer were moved. Two bank 12 registers 2 um apart on different leaf nets got two copies in a crowded
+       channel, and hold before repair got worse (TNS -195.4 to -201.3 ps in the trial).
+     - medium
+     - Withdrawn with LS-1.
+     - as LS-2
+   * - LS-4
+     - A synchroniser whose two stages straddle the 30 um distance would be clocked from two buffers across a path
+       with no logic. Not seen: all ten first stages sit within 15 um of their buffers. The tree builder itself puts
+       the two stages of four ``clk`` synchronisers on different leaf nets (``read_cdc.request_sync`` on leaf 31 and
+       leaf 2, 0.3 um apart).
+     - low
+     - None needed for the withdrawn split. The builder's own placement of the stages stays covered by hold repair
+       and sign-off.
+     - sign-off's hold check at FF on each run
+   * - LS-5
+     - The specification still described a post-route repair with far-register clock buffers and a full reroute,
+       which the flow no longer runs, and the trial's log line came from an earlier version of the script.
+     - low
+     - The specification's Floorplan section now describes the three repair points as the flow runs them.
+     - Grimma-TLU specification (documentation only)
 
 The protocol models later found further faults in the plan as fixed here. They and the rules they produced are listed
 in the Grimma-TLU specification, Protocol models.

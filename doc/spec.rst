@@ -511,13 +511,14 @@ of theirs left beside a stack's own broke the deck's V8 width and spacing rules 
 supply stripes are joined by stacks to M8, and the SRAM grid's M8-M9 via arrays keep a cut pitch of 0.114 um. The
 block's supply pins are its M9 straps. Static IR drop is held to 3% per rail.
 
-Global route leaves some overflow over the SRAM rows, where only M6 runs horizontally, and the detailed router
-clears it. Timing is repaired twice. After the tree it is repaired on placement parasitics, and after detailed
-routing a stage of its own (make eco) extracts the routed layout and repairs on that extraction at both corners:
-a buffer at each port that meets logic, a clock buffer for each register far from its leaf buffer, slew and
-capacitance, setup, hold, and buffers in front of the hold misses the resizer leaves. The stage then removes every
-signal wire and routes the repaired netlist globally and in detail as the main run does. The routed layout had 11,346 slew violations and missed setup by 103 ps and hold by 82 ps before that stage
-(runs/r08); runs/r09 gives the figures after it.
+Global route leaves some overflow at the band-facing corners of the SRAM rows, where only M6 runs horizontally, and
+the detailed router clears nearly all of it. Timing is repaired at three points. After the tree it is repaired on
+placement parasitics, with threshold swaps on hold paths ahead of the hold buffers. Global route repairs slew,
+capacitance, setup and hold on its own parasitics, with margins of 30%, 20% and 20 ps. After detailed routing the
+patch (make patch) extracts the routed layout and swaps threshold flavours at both corners: cells on hold paths go to
+a slower flavour where setup keeps 5 ps, and drivers of slew misses to a faster one. It adds and moves no cell and
+routes nothing, because a patch routed around held wires left shorts and spacing errors in every attempt (runs/r12 to
+runs/r14). What it cannot mend stays a miss for sign-off (runs/r15).
 
 Main sizes and margins
 ======================

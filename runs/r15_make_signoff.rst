@@ -145,14 +145,14 @@ among the eight whose sinks lie farthest from their buffer (all under 36 um, r15
 (r15: 310.7 to 383.4 ps), wider for the port registers' 62.5 ps limit, and the tree left 2,207 hold buffers (r15:
 2,029). The option stays out; the wide leaf net needs a fix of its own in the tree's stage.
 
-Trial: far registers of the free-running leaf nets on leaf buffers of their own
--------------------------------------------------------------------------------
+Trial: far registers of the free-running leaf nets on leaf buffers of their own (withdrawn)
+------------------------------------------------------------------------------------------
 
-flow/scripts/leaf_split.tcl, at the start of the tree's hook: each register of a clknet_leaf_*_clk_regs net farther
-than 30 um from its leaf buffer moves to a copy of that buffer, driven from the buffer's own input net and placed at
-the far group's centre. The tree's stage on the trial placement with the output buffers at their pins (8 threads),
-against the same stage without it; ``make clock-report``'s script on each database, and OpenSTA at FF on placement
-estimates with flow/scripts/set_rc.tcl in a session of our own::
+A hook script at the start of the tree's stage moved each register of a clknet_leaf_*_clk_regs net farther than
+30 um from its leaf buffer to a copy of that buffer, driven from the buffer's own input net and placed at the far
+group's centre. The tree's stage on the trial placement with the output buffers at their pins (8 threads), against
+the same stage without it; ``make clock-report``'s script on each database, and OpenSTA at FF on placement estimates
+with flow/scripts/set_rc.tcl in a session of our own::
 
     figure                                     without           with the split
     registers moved                            -                 5, on 3 of 36 leaf nets, to 5 copies
@@ -162,9 +162,13 @@ estimates with flow/scripts/set_rc.tcl in a session of our own::
     hold buffers after the tree                1,964             1,807 (96 to 59 SRAM, 142 to 141 scan)
     worst hold at FF, TNS                      -12.8 ps, -195.4  -13.5 ps, -201.3 ps
 
-In this placement request_sync.stage1 sits on a leaf net near its buffer and meets hold by 9.3 ps either way, so the
-trial shows the split's cost and reach, not the repair of r15's miss; the split removes the long leaf wires that made
-that miss and the clock slew misses. It goes into the flow; the next full run judges it.
+The change was committed, reviewed against the requirements and the specification (findings LS-1 to LS-5 in the
+Grimma-TLU design review), and withdrawn. On r15's own tree database the split moved the capture clock of
+request_sync.stage1 by only 0.6 ps at FF on placement estimates, because the launch register sits on another leaf
+net about 39 ps earlier; the copies loaded their parent nets and made the other leaves under them 10.6 to 16.5 ps
+later; and the hold buffers saved in the trial came with different SRAM clock taps. Whether the routed leaf wire's
+delay (128.8 ps at FF in sign-off) would have fallen enough to matter was not shown. Global route of the trial's tree
+ran beside the writing of this record (see the runs table).
 
 Findings
 --------
@@ -173,8 +177,9 @@ Findings
   pins. The patch's held-wire routing was the cause of every routing, lvs and drc item of r12 to r14.
 - Global route's 20 ps hold margin leaves the routed database within -21.4 ps only at scan hops under one wide leaf
   net, but it makes 7,268 hold buffers, most on scan hops.
-- One leaf net of the free-running tree, 48 um wide, causes the hold miss and the clock slew miss; the port register
-  skew miss is 2.6 ps over the limit at 7 registers.
+- One leaf net of the free-running tree, 48 um wide, gives the clock slew miss and a late capture clock at the worst
+  hold miss, whose launch register sits on another leaf net; the port register skew miss is 2.6 ps over the limit at
+  7 registers.
 - The views check's model arc miss comes from output buffers placed far from their pins.
 
 Next
@@ -182,5 +187,7 @@ Next
 
 - Global route's hold margin judged separately for scan hops and for functional paths, or back to 15 ps with the
   remaining misses left to a post-route stage that routes inside the detailed router's own session.
-- The next full run, with the output buffers at their pins and the free-running leaf nets split (both in the flow
-  now), judges the views check's model arcs, the hold misses and the clock slew misses.
+- The next full run, with the output buffers at their pins, judges the views check's model arcs.
+- The scan hops that miss hold need a fix at the hop itself (hold repair on those scan inputs, or chains ordered after
+  the tree), and far free-running registers a move to an existing leaf net of matching arrival nearby (design review,
+  LS-1 and LS-2).

@@ -1,8 +1,5 @@
 # Clock gate balancing, SRAM clock pins, then timing repair
 
-# Far registers of the free-running tree's leaf nets get a leaf buffer of their own first (leaf_split.tcl)
-source [file join [file dirname [info script]] leaf_split.tcl]
-
 # The constraints are read again with propagated clocks, since port budgets follow the built tree
 set ::clock_tree_built 1
 source $::env(GRIMMA_SDC_FILE)

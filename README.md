@@ -13,10 +13,9 @@ It is one flat hard macro on ASAP7 at 800 MHz, built with a yield-approved subse
 Not signed off. The figures below come from r15 (runs/r15), ``make signoff`` with --record from an empty build folder
 in a clean checkout of commit e8097d4: SIGNOFF FAIL, with hold missed by 21.4 ps at 5 scan inputs, 3 routing
 violations at SRAM pins, 3 slew pins, 7 port registers 2.6 ps over their skew limit and 2 clock pins over their slew
-limit, each with its row in signoff/pending; lvs and drc now pass. The flow has changed twice since: output port buffers
-placed at their pins (commit b7e3e99, for the views check's model arcs, run through global route in a trial), and the
-far registers of the free-running tree's leaf nets moved to leaf buffers of their own (run through the tree's stage
-in a trial). Neither has been in a full run.
+limit, each with its row in signoff/pending; lvs and drc now pass. The flow has changed once since: output port buffers
+placed at their pins (commit b7e3e99, for the views check's model arcs), run through global route in a trial but not
+in a full run.
 
 The RTL was frozen at commit f0af422 and changed since only to guard the order of the two resets (commits 9018083 and
 bcf087c): 48,293 standard cells and 16 SRAM macros at synthesis, and a die of 184.896 x 154.170 um (46.3% starting
@@ -69,10 +68,9 @@ The worst two hold misses are scan hops into synchroniser first stages on one le
 clknet_leaf_31_clk_regs, which the tree builder made with six registers near x = 21 um and two near x = 69 um. Its
 leaf delay of 128.8 ps at FF clocks the capture register late, and the same net gives both clock pins over their slew
 limit. A smaller cluster diameter for the builder removed such wide leaf nets but spread the flops' arrivals from 73
-to 104 ps and added hold buffers (runs/r15), so it was not taken; the net needs a split of its own in the tree's
-stage. flow/scripts/leaf_split.tcl now does that at the start of the tree's hook: each free-running register more
-than 30 um from its leaf buffer moves to a copy of that buffer placed among the far registers (5 registers in a trial
-of the tree's stage, with 157 fewer hold buffers after the tree, runs/r15); no full run has used it yet. Global
+to 104 ps and added hold buffers (runs/r15), so it was not taken. A split that moved far registers to copies of their leaf buffer was tried, reviewed and withdrawn: on r15's
+tree it did not move the worst hold endpoint's clock, and the copies delayed the other leaves under their parents
+(runs/r15; design review, LS-1 to LS-5). Global
 route's 20 ps hold margin made 7,268 hold buffers, most on scan hops, against 2,440 at r14's 15 ps.
 
 The hand-off views are written one corner and mode a session, and scripts/check_views.py reads them back as the SoC
@@ -121,9 +119,9 @@ Known weaknesses:
   The hold buffers before routing are 1.17 a flop in r15, not the small share the closure aims for.
 - One leaf net of the free-running tree (clknet_leaf_31_clk_regs in r15) reaches registers 48 um apart; its far
   registers are clocked late and miss clock slew, and two scan hops into synchroniser first stages miss hold under it
-  (runs/r15). The tree builder's automatic clustering makes it; a cluster diameter of 25 um widened the flops' arrival
-  spread instead, and leaf_split.tcl, which moves such registers to leaf buffers of their own, has run only in a
-  trial of the tree's stage (runs/r15).
+  (runs/r15). The tree builder's automatic clustering makes it. A cluster diameter of 25 um widened the flops' arrival
+  spread instead, and moving far registers to copies of their leaf buffer was withdrawn after review (runs/r15;
+  design review, LS-1 to LS-5). The worst hold miss is a scan hop whose launch register sits on another leaf net.
 - The boundary timing model's clock-to-output arcs leave out the wire between an output's driver and its pin. In r15
   the output buffers stood up to 110 um from their pins and rsp_valid's arcs were 18 to 21 ps early; commit b7e3e99
   places them at their pins, and no full run has judged it yet.
