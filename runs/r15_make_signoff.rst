@@ -167,8 +167,9 @@ Grimma-TLU design review), and withdrawn. On r15's own tree database the split m
 request_sync.stage1 by only 0.6 ps at FF on placement estimates, because the launch register sits on another leaf
 net about 39 ps earlier; the copies loaded their parent nets and made the other leaves under them 10.6 to 16.5 ps
 later; and the hold buffers saved in the trial came with different SRAM clock taps. Whether the routed leaf wire's
-delay (128.8 ps at FF in sign-off) would have fallen enough to matter was not shown. Global route of the trial's tree
-ran beside the writing of this record (see the runs table).
+delay (128.8 ps at FF in sign-off) would have fallen enough to matter was not shown. A global route of the trial's tree was started and
+stopped unfinished when the split was withdrawn; at that point its overflow was 93 and its hold repair had started
+on 5,530 endpoints under 20 ps (r15: 95 and 7,473).
 
 Findings
 --------
