@@ -55,8 +55,8 @@ IR figure through a bank is an estimate.
 
 Not signed off. Closed: specification, reference model, protocol models, RTL with the reset-order guard, testbench
 with coverage and mutants, approved cell list with its report, constraints for func and shift, floorplan with the
-frozen outline, pins, M7 reservation, scan chains, placement, the clock tree, global and detailed routing, GDS, LVS and
-DRC, and CI from an empty build folder (8 min 23 s at commit b7e3e99, all eight steps passing).
+frozen outline, pins, M7 reservation, scan chains, placement, GDS, LVS and
+DRC, and CI from an empty build folder (7 min 13 s at commit f2843d6, all eight steps passing).
 
 r15 made the post-route patch threshold swaps only, so that it routes nothing, and raised global route's margins to
 20 ps of hold, 30% of slew and 20% of capacitance. Routing, LVS and DRC then came out clean but for the main
@@ -163,8 +163,8 @@ It runs the reference model's unit tests, the reset-order simulation, `signoff r
 lock,design,bench,coverage,mutants` beside the flow through global placement with the banned-cell and Vt report, the
 floorplan check on the placed database, each own check on its planted bad input, and `signoff run --early` on the
 placed database. CI has the machine's 15 cores to itself, and the two long steps run side by side at 10 threads for
-sign-off and 5 for the flow. From an empty build folder, .ci/run with an empty HOME passed in 8 min 23 s at commit
-b7e3e99 (all eight steps, the machine otherwise idle), and in 13 min 43 s at commit 1041c29 while a flow run took up
+sign-off and 5 for the flow. From an empty build folder, .ci/run with an empty HOME passed in 7 min 13 s at commit
+f2843d6 (all eight steps, the machine otherwise idle), and in 13 min 43 s at commit 1041c29 while a flow run took up
 to 3 threads of the same machine; one step after another at 6
 flow and 8 sign-off threads it had taken 1,986 s. The flow's own makefile runs one job at a time, since under make's
 parallel jobs it stopped on the floorplan's SDC, which it makes without a rule of its own (the failure of the landing
