@@ -1,16 +1,10 @@
 # Output port buffers placed at their pins, after global placement
-#
-# The placer is free to put an output's port buffer anywhere between the register that feeds it and the pin, since
-# both wires count the same. r15's placement put rsp_valid's buffer 110 um from its pin and many rsp_data buffers 45
-# to 49 um away (15.5 um on average over the 565 output buffers), so the buffer drove a long wire to the port. The
-# boundary timing model holds a port's clock-to-output arc as the driving cell's delay table over a lumped load: the
-# resistance of that wire is in the block's own timing but not in the model, and r14's views check found rsp_valid's
-# arc 7 to 10 ps off the block's timing at the top's load. With the buffer at its pin, the long wire lies inside the
-# block, ahead of the buffer, where the model's delay holds it. (On OpenROAD-flow-scripts' gcd example, whose
-# port drivers sit within 2.1 um of their pins, the model's clock-to-output of the three ports compared was within
-# 0.3 ps of the block's timing at 5 fF.) No views
-# check of a database placed this way has run yet.
-# Detailed placement legalizes the buffers where they are put.
+
+# The placer may put an output's port buffer anywhere between its register and the pin, since both wires count the
+# same. r15 left rsp_valid's buffer 110 um from its pin, and the timing model, which holds the buffer's delay over a
+# lumped load, then missed that wire's resistance: its clock-to-output arcs were 18 to 21 ps early (runs/r15). With
+# the buffer at its pin the long wire lies ahead of it, inside the arrival the model keeps. The legaliser places the
+# buffers where they are put.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
