@@ -70,10 +70,6 @@ bad-inputs:
 	! python3 scripts/check_m7.py $(BAD)/planted.odb
 	python3 tests/cases/reset_sync_open.py $(SYNTH_NETLIST) $(BAD)/reset_sync_open.v
 	! python3 scripts/reset_xcheck.py $(BAD)/reset_sync_open.v --core-reset-cycles 24 --work $(BAD)/reset_xcheck
-	python3 flow/scripts/def_splice.py tests/cases/def_splice/edit.def tests/cases/def_splice/routed.def \
-	  tests/cases/def_splice/nets.txt $(BAD)/spliced.def
-	! python3 flow/scripts/def_splice.py tests/cases/def_splice/edit.def tests/cases/def_splice/routed_unrouted.def \
-	  tests/cases/def_splice/nets.txt $(BAD)/spliced_unrouted.def
 
 # Detailed routing, the timing patch, the finishing steps and GDS, the views, the own checks, sign-off and the
 # hand-off folder with its views check. The steps after routing run in a make of their own, which reads the makefiles

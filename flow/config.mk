@@ -104,12 +104,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 0
 export SLEW_MARGIN = 15
 export CAP_MARGIN = 10
-# Global route's own margins (pre_global_route.tcl). The post-route stage now adds no buffer, so what the routed
-# database misses must be within reach of threshold swaps. With 15% of slew at this stage, r14's routed database
-# had 24 slew misses, of which swaps repaired 13; the rest needed buffers. Its hold repair at 15 ps left the routed
-# database at -5.8 ps (TNS -22.7 ps), and r13's routed hold had come out up to 20 ps under the global-route
-# estimate, so the stage keeps 20 ps of hold, 30% of slew and 20% of capacitance.
-export GRIMMA_GRT_HOLD_MARGIN = 20
+# Global route's own margins (pre_global_route.tcl). With 15% of slew at this stage, r14's routed database had 24
+# slew misses, of which threshold swaps repaired 13; the rest needed buffers, so the stage keeps 30% of slew and 20%
+# of capacitance. Hold keeps 15 ps: r14's repair at 15 ps left the routed database at -5.8 ps (TNS -22.7 ps), and
+# r15's at 20 ps added 7,268 hold buffers (4,815 on scan hops) and 25 minutes, and still left -21.4 ps at 6
+# endpoints whose capture clocks ran late on long leaf wires. The post-route stage now buffers the routed misses
+# and routes them with the router over the whole database (runs/r16).
+export GRIMMA_GRT_HOLD_MARGIN = 15
 export GRIMMA_GRT_SLEW_MARGIN = 30
 export GRIMMA_GRT_CAP_MARGIN = 20
 
@@ -119,9 +120,10 @@ export GRIMMA_GRT_CAP_MARGIN = 20
 export SKIP_ANTENNA_REPAIR = 1
 
 # Detailed routing cut 36,828 violations to 273 in seven iterations and then about four a three-minute iteration
-# (runs/r07); r14's ended iteration 20 with 3 (9, 9, 6, 3 over its last four). The post-route stage routes nothing
-# now, so the router runs to iteration 30 and stops earlier once it has no violation.
+# (runs/r07); r14's ended iteration 20 with 3 (9, 9, 6, 3 over its last four), and r15's iteration 30 with 3. The
+# router runs to iteration 30 and stops earlier once it has no violation; the post-route stage routes the nets of
+# what is left again.
 export DETAILED_ROUTE_END_ITERATION = 30
 
-# The timing patch's detailed routing (flow.mk, target patch)
+# The post-route stage's detailed routing over the whole database (flow.mk, target patch)
 export ECO_ROUTE_END_ITERATION = 20

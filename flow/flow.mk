@@ -33,7 +33,7 @@ SYNTH_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
 PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
 
-.PHONY: cell-list synth floorplan place placement cts grt route final route-estimate clock-report rc-correlation views eco-patch patch patch-edit
+.PHONY: cell-list synth floorplan place placement cts grt route final route-estimate clock-report rc-correlation views patch
 
 cell-list: $(CELL_LIST) $(DONT_USE_LIST)
 
@@ -116,88 +116,40 @@ rc-correlation: cell-list
 	RC_ODB=5_2_route_pre_patch.odb RC_SDC=5_1_grt.sdc RC_SPEF=eco_before.spef \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/rc_correlation.tcl RUN_LOG_NAME_STEM=rc_correlation
 
-# Timing patch on the routed database (flow/scripts/eco_patch.tcl), the post-route stage of make signoff: extraction,
-# an edit session (the resizer's repairs, hold buffers off paths that miss setup, hold buffers in front of hold misses,
-# legalisation of the new cells only), routing of the changed nets and of the nets whose wires pass the new cells'
-# pins, with every other net held as special wiring, the splice of their
-# routes into the patched design (flow/scripts/def_splice.py), PATCH_CHUNK nets a session, each session routing around
-# the routes of the ones before, and the merged database's extraction and timing.
-# The router's database is kept as 5_2_route_pre_patch.odb, and the patched one (5_5_patched.odb) replaces
-# 5_2_route.odb, the input of the flow's fill and finishing steps. The stamp holds the patched database's checksum,
-# so the stage runs again only when detailed routing has written a new database. It runs PATCH_ROUNDS rounds, each
-# on the previous round's extraction. The nets that the detailed router's violation report names are routed again as
-# well (PATCH_REROUTE_REPORT), and ECO_PATCH_TIMING=0 leaves the timing edits out; make eco-patch runs one more round
-# on the current 5_2_route.odb.
-PATCH_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_patch.tcl
+# Post-route closure stage of make signoff (flow/scripts/eco_route.tcl): extraction of the router's database, then
+# one session that makes threshold swaps and the resizer's slew, capacitance and hold repairs on that extraction,
+# moves registers far from their leaf's buffer to a nearer leaf, legalises the new cells only, and routes the
+# changed nets and those of the router's last violations by an incremental global route and the detailed router over
+# the whole database with its wires kept; last, the new database's extraction and timing. The router's database is
+# kept as 5_2_route_pre_patch.odb, and the new one (5_5_patched.odb) replaces 5_2_route.odb, the input of the flow's
+# fill and finishing steps. The stamp holds the new database's checksum, so the stage runs again only when detailed
+# routing has written a new database. The stage's detailed routing reached 30 GB at 6 threads on r15's database.
+PATCH_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl
 PATCH_STAMP := $(FLOW_RESULTS)/5_5_patch.sha1
-PATCH_ROUNDS ?= 1
-# Slew and capacitance repair in the patch (ECO_PATCH_SLEW). On r08's routed database it left 6,886 nets to route
-# (runs/r12), so it needs the repairs before routing to have left little.
-PATCH_SLEW ?= 1
-# Nets routed in one session: the router's memory grows with each net it routes around held wires (runs/r12)
-PATCH_CHUNK ?= 1000
-# Last detailed routing iteration of each chunk. In a chunk of 500 nets the count fell from 357 to 29 by iteration 4
-# in 10 minutes at 3 threads; iterations 6 and 8 then took 12 to 13 minutes each over the whole die and left 20
-# (runs/r12).
-PATCH_ROUTE_ITERATIONS ?= 5
-PATCH_LOG ?= 5_5_patch
-# Buffers in the patch (ECO_PATCH_BUFFERS): the resizer's slew, setup and hold repairs, port buffers and far clock
-# registers, whose nets the stage then routes around held wires. Three such patches of 199 to 2,876 nets (r12, r13,
-# r14) left every open routing, lvs and drc item, so by default the patch is threshold swaps only, which change no
-# wire, and the repairs before routing keep the margins that leave it little to do.
-PATCH_BUFFERS ?= 0
-# The nets of the main detailed routing's last violations are routed again, with the patch's buffers only
-ifeq ($(PATCH_BUFFERS),0)
-PATCH_REROUTE_REPORT ?=
-else
-PATCH_REROUTE_REPORT ?= $(wildcard $(FLOW_REPORTS)/5_route_drc.rpt)
-endif
-# Threshold swaps come first (flow/scripts/eco_vt_swap.tcl): hold misses below PATCH_HOLD_TARGET ps, setup kept at
-# PATCH_SETUP_RESERVE ps. The resizer's repairs after them keep the same hold target and PATCH_SLEW_MARGIN and
-# PATCH_CAP_MARGIN percent.
-PATCH_VT_SWAP ?= 1
+# Hold misses are repaired to PATCH_HOLD_TARGET ps, first by threshold swaps that keep PATCH_SETUP_RESERVE ps of
+# setup, then by the resizer's hold buffers; slew and capacitance keep PATCH_SLEW_MARGIN and PATCH_CAP_MARGIN
+# percent. Registers more than PATCH_CLOCK_REACH um from their leaf's buffer move to a nearer leaf.
 PATCH_HOLD_TARGET ?= 2
 PATCH_SETUP_RESERVE ?= 5
 PATCH_SLEW_MARGIN ?= 5
 PATCH_CAP_MARGIN ?= 5
-PATCH_EDIT = ECO_PHASE=edit ECO_PATCH_SLEW=$(PATCH_SLEW) ECO_PATCH_BUFFERS=$(PATCH_BUFFERS) ECO_INPUT=5_2_route_pre_patch.odb ECO_SPEF=eco_before.spef \
-	ECO_REROUTE_REPORT=$(PATCH_REROUTE_REPORT) ECO_VT_SWAP=$(PATCH_VT_SWAP) ECO_HOLD_TARGET=$(PATCH_HOLD_TARGET) \
-	ECO_SETUP_RESERVE=$(PATCH_SETUP_RESERVE) ECO_SLEW_MARGIN=$(PATCH_SLEW_MARGIN) ECO_CAP_MARGIN=$(PATCH_CAP_MARGIN) \
-	$(PATCH_RUN) RUN_LOG_NAME_STEM=$(PATCH_LOG)_edit
-# With no net to route, the chunks are skipped and the merge session reads the edit session's DEF.
-define patch_round
-	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_pre_patch.odb
-	ECO_PHASE=extract ECO_INPUT=5_2_route_pre_patch.odb $(PATCH_RUN) RUN_LOG_NAME_STEM=$(PATCH_LOG)_extract
-	$(PATCH_EDIT)
-	rm -f $(FLOW_RESULTS)/eco_patch_chunk_*
-	if test -s $(FLOW_RESULTS)/eco_patch_nets.txt; then \
-	  split -l $(PATCH_CHUNK) -d -a 3 $(FLOW_RESULTS)/eco_patch_nets.txt $(FLOW_RESULTS)/eco_patch_chunk_; fi
-	cp $(FLOW_RESULTS)/eco_patch_edit.def $(FLOW_RESULTS)/eco_patch_merged.def
-	for chunk in $$(ls $(FLOW_RESULTS)/eco_patch_chunk_* 2>/dev/null); do \
-	  ECO_PHASE=route ECO_ROUTE_DEF=eco_patch_merged.def ECO_ROUTE_NETS=$$(basename $$chunk) $(PATCH_RUN) \
-	    RUN_LOG_NAME_STEM=$(PATCH_LOG)_route_$${chunk##*_} ECO_ROUTE_END_ITERATION=$(PATCH_ROUTE_ITERATIONS) && \
-	  python3 flow/scripts/def_splice.py $(FLOW_RESULTS)/eco_patch_merged.def $(FLOW_RESULTS)/eco_patch_routed.def \
-	    $$chunk $(FLOW_RESULTS)/eco_patch_spliced.def && \
-	  mv $(FLOW_RESULTS)/eco_patch_spliced.def $(FLOW_RESULTS)/eco_patch_merged.def || exit 1; done
-	ECO_PHASE=merge ECO_OUTPUT=5_5_patched.odb $(PATCH_RUN) RUN_LOG_NAME_STEM=$(PATCH_LOG)_merge
-	ECO_PHASE=report ECO_OUTPUT=5_5_patched.odb $(PATCH_RUN) RUN_LOG_NAME_STEM=$(PATCH_LOG)_report
-	cp $(FLOW_RESULTS)/5_5_patched.odb $(FLOW_RESULTS)/5_2_route.odb
-endef
+PATCH_CLOCK_REACH ?= 40
+PATCH_REROUTE_REPORT = $(FLOW_REPORTS)/5_route_drc.rpt
 
 patch: cell-list
-	test -s $(FLOW_RESULTS)/5_2_route.odb
+	test -s $(FLOW_RESULTS)/5_2_route.odb && test -f $(PATCH_REROUTE_REPORT)
 	if test -s $(PATCH_STAMP) && sha1sum --quiet -c $(PATCH_STAMP); then echo "patch: already applied"; else \
-	  for round in $$(seq $(PATCH_ROUNDS)); do echo "patch: round $$round" && \
-	    $(MAKE) --no-print-directory eco-patch PATCH_LOG=5_5_patch_r$$round || exit 1; done && sha1sum $(FLOW_RESULTS)/5_2_route.odb > $(PATCH_STAMP); fi
+	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_pre_patch.odb && \
+	  ECO_PHASE=extract ECO_INPUT=5_2_route_pre_patch.odb ECO_SPEF=eco_before.spef $(PATCH_RUN) \
+	    RUN_LOG_NAME_STEM=5_5_patch_before && \
+	  ECO_PHASE=edit ECO_INPUT=5_2_route_pre_patch.odb ECO_SPEF=eco_before.spef ECO_OUTPUT=5_5_patched.odb \
+	    ECO_REROUTE_REPORT=$(PATCH_REROUTE_REPORT) ECO_HOLD_TARGET=$(PATCH_HOLD_TARGET) \
+	    ECO_SETUP_RESERVE=$(PATCH_SETUP_RESERVE) ECO_SLEW_MARGIN=$(PATCH_SLEW_MARGIN) \
+	    ECO_CAP_MARGIN=$(PATCH_CAP_MARGIN) ECO_CLOCK_REACH=$(PATCH_CLOCK_REACH) $(PATCH_RUN) \
+	    RUN_LOG_NAME_STEM=5_5_patch_edit && \
+	  ECO_PHASE=extract ECO_INPUT=5_5_patched.odb ECO_SPEF=eco_patch_after.spef $(PATCH_RUN) \
+	    RUN_LOG_NAME_STEM=5_5_patch_after && \
+	  cp $(FLOW_RESULTS)/5_5_patched.odb $(FLOW_RESULTS)/5_2_route.odb && \
+	  sha1sum $(FLOW_RESULTS)/5_2_route.odb > $(PATCH_STAMP) || exit 1; fi
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(CELL_REPORT) $(FLOW_RESULTS)/5_route.odb
-
-# The edit session alone, on the kept router's database and its extraction: judges the patch's edits and counts the
-# nets that it would route
-patch-edit: cell-list
-	test -s $(FLOW_RESULTS)/5_2_route_pre_patch.odb && test -s $(FLOW_RESULTS)/eco_before.spef
-	$(PATCH_EDIT)
-
-eco-patch: cell-list
-	test -s $(FLOW_RESULTS)/5_2_route.odb
-	$(patch_round)

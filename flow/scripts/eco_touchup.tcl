@@ -1,78 +1,70 @@
-# Touch-ups around the resizer's repair, sourced by eco_patch.tcl: port buffers and clock leaves before it. Nets that change get the resizer's wire-load
-# estimate until the next extraction or global route, so every figure printed here is an estimate, and sign-off
-# judges the result.
+# Helpers of the post-route stage, sourced by eco_route.tcl: clock leaf moves before the repairs, snapshots of
+# placement and connectivity to find what the edits changed, and timing reports. Nets that change get the resizer's
+# wire-load estimate until the next extraction, so every figure printed here is an estimate, and sign-off judges the
+# result.
 
 proc eco_is_register {iterm} {
   return [expr {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
 }
 
-# Registers far from the buffer that clocks them. The tree builder clusters a gate's registers as one tree, and a
-# register placed far from the rest of its gate's registers hangs on a leaf wire up to 116 um long, whose slew
-# broke sign-off's 60 ps at typical (runs/r08). Each such register gets a buffer of its own halfway along; other
-# leaves of the same gate were no nearer.
-proc eco_clock_far_sinks {block reach master} {
-  set count 0
+# Registers far from the buffer of their leaf net move to the nearest leaf net of the same tree. The tree builder's
+# leaves are named clknet_leaf_N_ROOT, and leaves of one tree are balanced to one another, so a register moved to a
+# nearer leaf keeps about its arrival and loses the long leaf wire. On r15's routed database five registers lay 44
+# to 56 um from their leaf's buffer, and one of them, on a 48 um leaf wire, broke sign-off's clock pin slew at
+# typical (145 ps against 60). A register moves only where the new leaf's buffer is under half its old distance
+# and under reach (database units). Returns the moved registers' pins, one line each with the distances.
+proc eco_clock_far_sinks_move {block reach} {
+  set leaves [dict create]
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+    if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root]} {
       continue
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL"} {
       continue
     }
-    lassign [$driver getAvgXY] found driver_x driver_y
-    foreach iterm [$net getITerms] {
-      if {![eco_is_register $iterm]} {
-        continue
+    lassign [$driver getAvgXY] found x y
+    dict lappend leaves $root [list $net $x $y]
+  }
+  set moved {}
+  dict for {root nets} $leaves {
+    foreach entry $nets {
+      lassign $entry net driver_x driver_y
+      foreach iterm [$net getITerms] {
+        if {![eco_is_register $iterm]} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance < $reach} {
+          continue
+        }
+        set best ""
+        set best_distance $distance
+        foreach other $nets {
+          lassign $other other_net other_x other_y
+          set d [expr {abs($x - $other_x) + abs($y - $other_y)}]
+          if {$other_net ne $net && $d < $best_distance} {
+            set best $other_net
+            set best_distance $d
+          }
+        }
+        if {$best eq "" || $best_distance >= $distance / 2 || $best_distance >= $reach} {
+          puts [format "eco: %s stays on %s, %.1f um from its buffer, no leaf of %s nearer than %.1f um" \
+            [$iterm getName] [$net getName] [expr {$distance / 1000.0}] $root [expr {$best_distance / 1000.0}]]
+          continue
+        }
+        $iterm disconnect
+        $iterm connect $best
+        lappend moved [format "%s from %s (%.1f um) to %s (%.1f um)" [$iterm getName] [$net getName] \
+          [expr {$distance / 1000.0}] [$best getName] [expr {$best_distance / 1000.0}]]
       }
-      lassign [$iterm getAvgXY] found x y
-      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-      if {$distance < $reach} {
-        continue
-      }
-      set location [list [expr {($x + $driver_x) / 2000.0}] [expr {($y + $driver_y) / 2000.0}]]
-      set name eco_clock_far_$count
-      insert_buffer -buffer_cell $master -load_pins [get_pins [$iterm getName]] -location $location \
-        -buffer_name $name -net_name ${name}_net
-      [$iterm getNet] setSigType CLOCK
-      puts [format "eco: %s clocked through %s, %.1f um from %s" [[$iterm getInst] getName] $name \
-        [expr {$distance / 1000.0}] [[$driver getInst] getName]]
-      incr count
     }
   }
-  return $count
-}
-
-# Ports that meet logic directly get a buffer of their own (sign-off's electrical check wants a buffer or pad at
-# each port that switches). The scan inputs added by scan insertion had none (runs/r08).
-proc eco_port_buffers {block master} {
-  set count 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-      continue
-    }
-    set bare 0
-    foreach iterm [$net getITerms] {
-      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-        set bare 1
-      }
-    }
-    if {!$bare} {
-      continue
-    }
-    lassign [$bterm getFirstPinLocation] found x y
-    set name eco_port_buffer_$count
-    if {[$bterm getIoType] eq "INPUT"} {
-      insert_buffer -buffer_cell $master -net [get_nets [$net getName]] -location [list [expr {$x / 1000.0}] \
-        [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
-    } else {
-      error "eco: output port [$bterm getName] is driven by logic, not a buffer"
-    }
-    puts "eco: port [$bterm getName] buffered by $name"
-    incr count
+  foreach line $moved {
+    puts "eco: clock pin $line"
   }
-  return $count
+  return $moved
 }
 
 # Snapshot of placement and connectivity, to find the nets that an edit touches: each instance's location, master

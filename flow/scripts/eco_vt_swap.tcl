@@ -1,7 +1,7 @@
-# Threshold-voltage swaps on a routed database, sourced by eco_patch.tcl. The kit's three flavours of a cell (SLVT,
+# Threshold-voltage swaps on a routed database, sourced by eco_route.tcl. The kit's three flavours of a cell (SLVT,
 # LVT, RVT) have the same outline and pins and differ only in their implant layers, so a swap changes no wire and
 # needs no routing. Timing is the session's own, on the extraction that the session has read, so every figure here
-# is an estimate until the merge session extracts again.
+# is an estimate until the stage extracts its result.
 
 # The flavour of a master one step slower or faster, or "" past the last (SLVT -> LVT -> RVT)
 proc eco_vt_step {master_name direction} {
