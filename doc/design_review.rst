@@ -6,7 +6,9 @@ The plan was reviewed against the requirements before design work began, and a s
 DR-9 to DR-12. DR-13 came from the four-state reset check on the frozen RTL. CR-1 to CR-4 came from a review of the
 split clock gates and the reset hold, given the requirements, the specification and the two changes. LS-1 to LS-5
 came from a review of a proposed split of the free-running tree's wide leaf nets, given the same documents and the
-change, which led to its withdrawal. Each finding
+change, which led to its withdrawal. PS-1 to PS-8 came from a review of the post-route stage that routes its changes
+with the detailed router over the whole database and moves far registers to a nearer leaf, given the same documents
+and the change. Each finding
 below has the case that failed, its severity, the fix now in the Grimma-TLU specification, and the test or run that
 covers it. Bench runs are named by their ``+test`` value.
 
@@ -204,6 +206,68 @@ covers it. Bench runs are named by their ``+test`` value.
        which the flow no longer runs, and the trial's log line came from an earlier version of the script.
      - low
      - The specification's Floorplan section now describes the three repair points as the flow runs them.
+     - Grimma-TLU specification (documentation only)
+   * - PS-1
+     - The first version moved a far register to the nearest leaf by distance alone, on the claim that leaves of one
+       tree are balanced. They are not: on r15 the free-running tree's leaf medians ran from 298 to 407 ps at SS, and
+       the two registers leaving leaf 31 would have been clocked about 137 ps earlier. Nothing checked setup after a
+       move.
+     - high
+     - A move now needs a leaf whose buffer's clock arrives within 25 ps of the old leaf buffer's, and is undone if
+       setup at the register's pins falls under 5 ps. On r15's database only ``g_bank[9].read_done`` then moves (leaf
+       buffer 348.6 to 326.6 ps, setup 698.9 to 667.2 ps), and the two registers on leaf 31 stay.
+     - the stage's log on each full run, one line a move or a kept register; sign-off's slack check
+   * - PS-2
+     - r15's worst hold miss and the port register skew miss come from the level-2 net ``clknet_2_0_0_clk_regs``,
+       which reaches eight leaf buffers 57 to 81 um away. The 128.8 ps step in front of ``request_sync.stage1`` is
+       92.0 ps of that wire and 36.8 ps of buffer, not a long leaf wire. The leaf move leaves it alone.
+     - medium
+     - None in this run. The fix belongs in the tree's stage (a buffer at the centre of the eight far leaf buffers,
+       or the builder's level balancing), with the other leaves' arrival measured after it. The post-route stage's
+       hold buffers cover the hold misses meanwhile.
+     - ``make clock-report`` leaf medians on the run that carries such a fix; sign-off's clocks check
+   * - PS-3
+     - Port registers and synchroniser stages could be moved. A far first stage moved from a west to an east leaf
+       would lose 50 to 70 ps of stage-to-stage hold at FF, and hold repair would then put delay between the stages.
+     - medium
+     - Both keep their leaf: registers with a port in their fan-in or fan-out, and every instance whose name holds
+       ``sync``. Each far register that stays is printed with its reason.
+     - the stage's log on each full run
+   * - PS-4
+     - Routing over the whole database had not been seen to finish on this block, and the stage had no check for
+       unrouted nets.
+     - high
+     - A first version of the stage (without the move, the layer adjustments and the violation report's nets) ran
+       to the end on r15's database in 36 minutes at 6 threads, with a peak of 32 GB. It added 9 hold buffers and 1
+       slew buffer. Its detailed routing went from 288 violations after the first iteration to 2 after the last, the
+       M4 pair at banks 14 and 15 that the main routing had left, and its extraction gave hold +2.1 ps, setup +19.4
+       ps and 2 slew pins (runs/r16). The stage now stops if any net is left unrouted.
+     - the trial on r15's database; sign-off's routing, lvs and drc checks on each full run
+   * - PS-5
+     - The stage's repairs are judged on the router's extraction, which still holds the wires of the nets it changes,
+       and nothing repairs after its own final extraction.
+     - medium
+     - None in this run. The final extraction's timing is reported, and sign-off judges the result.
+     - the stage's after-extraction report and sign-off's slack check on each full run
+   * - PS-6
+     - Global route's hold margin went from 20 to 15 ps in the same change as the new stage, so a failing run cannot
+       tell the two apart.
+     - low
+     - Kept together, since the run budget allows one full run. The stage's log gives the router's hold before its
+       repairs, which judges the margin on its own.
+     - the stage's before-extraction report on each full run
+   * - PS-7
+     - The stage's incremental global route held back a quarter of every layer, not the project's own M5, M6 and M7
+       adjustments.
+     - low
+     - The stage now sets the same layer adjustments as the main global route.
+     - the stage's log
+   * - PS-8
+     - The specification still described the withdrawn patch, the first leaf-move comment called the leaves balanced,
+       and r15's record read the 128.8 ps step as a leaf wire.
+     - low
+     - The specification's Floorplan section and the script's comment now describe the stage as it runs; r15's record
+       is left as written, and this finding corrects it.
      - Grimma-TLU specification (documentation only)
 
 The protocol models later found further faults in the plan as fixed here. They and the rules they produced are listed

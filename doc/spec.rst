@@ -514,11 +514,18 @@ block's supply pins are its M9 straps. Static IR drop is held to 3% per rail.
 Global route leaves some overflow at the band-facing corners of the SRAM rows, where only M6 runs horizontally, and
 the detailed router clears nearly all of it. Timing is repaired at three points. After the tree it is repaired on
 placement parasitics, with threshold swaps on hold paths ahead of the hold buffers. Global route repairs slew,
-capacitance, setup and hold on its own parasitics, with margins of 30%, 20% and 20 ps. After detailed routing the
-patch (make patch) extracts the routed layout and swaps threshold flavours at both corners: cells on hold paths go to
-a slower flavour where setup keeps 5 ps, and drivers of slew misses to a faster one. It adds and moves no cell and
-routes nothing, because a patch routed around held wires left shorts and spacing errors in every attempt (runs/r12 to
-runs/r14). What it cannot mend stays a miss for sign-off (runs/r15).
+capacitance, setup and hold on its own parasitics, with margins of 30%, 20% and 15 ps. After detailed routing the
+post-route stage (make patch) extracts the routed layout and repairs what is left at both corners. A register more
+than 40 um from its leaf buffer moves to the nearest leaf of the same tree whose buffer is under half as far and
+whose clock arrives within 25 ps of its own leaf buffer's, and the move is undone if setup at the register falls
+under 5 ps. Port registers and synchroniser stages keep their leaf. The free-running tree's leaves are not balanced
+to one another: one level-2 net reaches eight leaf buffers 57 to 81 um away, whose registers are clocked about 90 ps
+after the other leaves' at SS (runs/r15), so a move by distance alone could shift a clock by over 100 ps.
+Cells on hold paths go to a slower threshold flavour where setup keeps 5 ps, drivers of slew misses go to a faster
+one, and the resizer buffers what the swaps leave. The new cells are legalised with every other cell fixed, and the
+changed nets, with those of the router's last violations, are routed by an incremental global route and the detailed
+router over the whole database, which keeps the other wires but may move them. Routing such changes around held
+wires, which the router cannot move, left shorts and spacing errors in every attempt (runs/r12 to runs/r14).
 
 Main sizes and margins
 ======================

@@ -123,17 +123,20 @@ rc-correlation: cell-list
 # the whole database with its wires kept; last, the new database's extraction and timing. The router's database is
 # kept as 5_2_route_pre_patch.odb, and the new one (5_5_patched.odb) replaces 5_2_route.odb, the input of the flow's
 # fill and finishing steps. The stamp holds the new database's checksum, so the stage runs again only when detailed
-# routing has written a new database. The stage's detailed routing reached 30 GB at 6 threads on r15's database.
+# routing has written a new database. On r15's database the stage's session took 36 minutes and 32 GB at 6 threads,
+# and its detailed routing went from 288 violations after its first iteration to 2 after its last.
 PATCH_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl
 PATCH_STAMP := $(FLOW_RESULTS)/5_5_patch.sha1
 # Hold misses are repaired to PATCH_HOLD_TARGET ps, first by threshold swaps that keep PATCH_SETUP_RESERVE ps of
 # setup, then by the resizer's hold buffers; slew and capacitance keep PATCH_SLEW_MARGIN and PATCH_CAP_MARGIN
-# percent. Registers more than PATCH_CLOCK_REACH um from their leaf's buffer move to a nearer leaf.
+# percent. Registers more than PATCH_CLOCK_REACH um from their leaf's buffer move to a nearer leaf whose buffer's
+# clock arrives within PATCH_CLOCK_TOLERANCE ps of their own leaf buffer's.
 PATCH_HOLD_TARGET ?= 2
 PATCH_SETUP_RESERVE ?= 5
 PATCH_SLEW_MARGIN ?= 5
 PATCH_CAP_MARGIN ?= 5
 PATCH_CLOCK_REACH ?= 40
+PATCH_CLOCK_TOLERANCE ?= 25
 PATCH_REROUTE_REPORT = $(FLOW_REPORTS)/5_route_drc.rpt
 
 patch: cell-list
@@ -145,7 +148,8 @@ patch: cell-list
 	  ECO_PHASE=edit ECO_INPUT=5_2_route_pre_patch.odb ECO_SPEF=eco_before.spef ECO_OUTPUT=5_5_patched.odb \
 	    ECO_REROUTE_REPORT=$(PATCH_REROUTE_REPORT) ECO_HOLD_TARGET=$(PATCH_HOLD_TARGET) \
 	    ECO_SETUP_RESERVE=$(PATCH_SETUP_RESERVE) ECO_SLEW_MARGIN=$(PATCH_SLEW_MARGIN) \
-	    ECO_CAP_MARGIN=$(PATCH_CAP_MARGIN) ECO_CLOCK_REACH=$(PATCH_CLOCK_REACH) $(PATCH_RUN) \
+	    ECO_CAP_MARGIN=$(PATCH_CAP_MARGIN) ECO_CLOCK_REACH=$(PATCH_CLOCK_REACH) \
+	    ECO_CLOCK_TOLERANCE=$(PATCH_CLOCK_TOLERANCE) $(PATCH_RUN) \
 	    RUN_LOG_NAME_STEM=5_5_patch_edit && \
 	  ECO_PHASE=extract ECO_INPUT=5_5_patched.odb ECO_SPEF=eco_patch_after.spef $(PATCH_RUN) \
 	    RUN_LOG_NAME_STEM=5_5_patch_after && \

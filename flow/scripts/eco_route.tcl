@@ -72,12 +72,17 @@ foreach corner $::env(CORNERS) {
 eco_report before
 lassign [eco_snapshot $block] places_before pins_before
 
-# Incremental global routing from the router's guides: only the nets that the edits below change are routed again
+# Incremental global routing from the router's guides: only the nets that the edits below change are routed again.
+# The stage holds back the same tracks as the main global route (pre_global_route.tcl).
 source $::env(FASTROUTE_TCL)
+foreach {layer adjustment} $::env(GRIMMA_GRT_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
 
 # Registers far from their leaf's buffer move to a nearer leaf of the same tree (eco_touchup.tcl)
-set far_moved [eco_clock_far_sinks_move $block [expr {$::env(ECO_CLOCK_REACH) * [$block getDbUnitsPerMicron]}]]
+set far_moved [eco_clock_far_sinks_move $block [expr {$::env(ECO_CLOCK_REACH) * [$block getDbUnitsPerMicron]}] \
+  $::env(ECO_CLOCK_TOLERANCE) $::env(ECO_SETUP_RESERVE)]
 puts "eco: [llength $far_moved] registers moved to a nearer leaf"
 eco_report "after clock leaf moves"
 
@@ -126,4 +131,7 @@ global_route -end_incremental -allow_congestion
 orfs_write_db $::env(RESULTS_DIR)/eco_route_grt.odb
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}[eco_detailed_route_args 0]
+if {![design_is_routed]} {
+  error "eco: nets are left unrouted"
+}
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

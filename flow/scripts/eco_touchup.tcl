@@ -7,13 +7,61 @@ proc eco_is_register {iterm} {
   return [expr {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
 }
 
-# Registers far from the buffer of their leaf net move to the nearest leaf net of the same tree. The tree builder's
-# leaves are named clknet_leaf_N_ROOT, and leaves of one tree are balanced to one another, so a register moved to a
-# nearer leaf keeps about its arrival and loses the long leaf wire. On r15's routed database five registers lay 44
-# to 56 um from their leaf's buffer, and one of them, on a 48 um leaf wire, broke sign-off's clock pin slew at
-# typical (145 ps against 60). A register moves only where the new leaf's buffer is under half its old distance
-# and under reach (database units). Returns the moved registers' pins, one line each with the distances.
-proc eco_clock_far_sinks_move {block reach} {
+# A far register moves to a leaf of matching arrival. The free-running tree's leaves are not balanced to one another:
+# on r15 their median arrivals at SS ran from 298 to 407 ps, because one level-2 net reaches eight leaf buffers 57 to
+# 81 um away, so a move by distance alone would have clocked two registers 137 ps earlier. A candidate leaf of the same
+# tree (clknet_leaf_N_ROOT) must have its buffer under half the old distance and under reach (database units), and
+# its buffer's output must arrive within tolerance (ps, over both corners) of the old leaf buffer's. The move is undone
+# if setup at the register's input or output falls under reserve (ps); hold is left to the repair that follows.
+# Port registers keep their leaf, since port skew is measured against the mean of all of them, and so does every
+# synchroniser stage, whose stage-to-stage hold slack (22 to 69 ps at FF on r15) is less than the leaves' spread.
+proc eco_clock_arrival {pin_name} {
+  set value [get_property [get_pins $pin_name] arrival_max_rise]
+  if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+    error "eco: no clock arrival at $pin_name"
+  }
+  return $value
+}
+
+proc eco_is_port_register {inst_name} {
+  set data [get_pins -quiet $inst_name/D]
+  if {$data eq ""} {
+    error "eco: no data pin at $inst_name"
+  }
+  foreach start [get_fanin -to $data -startpoints_only -flat] {
+    if {[get_ports -quiet [get_full_name $start]] ne ""} {
+      return 1
+    }
+  }
+  foreach pin [get_pins -quiet $inst_name/Q*] {
+    foreach end [get_fanout -from $pin -endpoints_only -flat] {
+      if {[get_ports -quiet [get_full_name $end]] ne ""} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc eco_register_setup {inst_name} {
+  set worst 1e9
+  set pins {}
+  foreach name {D Q QN} {
+    lappend pins {*}[get_pins -quiet $inst_name/$name]
+  }
+  if {[llength $pins] < 2} {
+    error "eco: no data and output pins at $inst_name"
+  }
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc eco_clock_far_sinks_move {block reach tolerance reserve} {
   set leaves [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root]} {
@@ -24,12 +72,14 @@ proc eco_clock_far_sinks_move {block reach} {
       continue
     }
     lassign [$driver getAvgXY] found x y
-    dict lappend leaves $root [list $net $x $y]
+    set arrival [eco_clock_arrival [$driver getName]]
+    dict lappend leaves $root [list $net $x $y $arrival]
   }
+
   set moved {}
   dict for {root nets} $leaves {
     foreach entry $nets {
-      lassign $entry net driver_x driver_y
+      lassign $entry net driver_x driver_y driver_arrival
       foreach iterm [$net getITerms] {
         if {![eco_is_register $iterm]} {
           continue
@@ -39,25 +89,48 @@ proc eco_clock_far_sinks_move {block reach} {
         if {$distance < $reach} {
           continue
         }
+        set inst_name [[$iterm getInst] getName]
+        set far [format "%s is %.1f um from the buffer of %s" $inst_name [expr {$distance / 1000.0}] [$net getName]]
+        if {[regexp {sync} $inst_name]} {
+          puts "eco: $far and stays, a synchroniser stage"
+          continue
+        }
+        if {[eco_is_port_register $inst_name]} {
+          puts "eco: $far and stays, a port register"
+          continue
+        }
+
+        # Nearest leaf of matching arrival
         set best ""
         set best_distance $distance
         foreach other $nets {
-          lassign $other other_net other_x other_y
+          lassign $other other_net other_x other_y other_arrival
           set d [expr {abs($x - $other_x) + abs($y - $other_y)}]
-          if {$other_net ne $net && $d < $best_distance} {
+          if {$other_net ne $net && $d < $best_distance && $d < $distance / 2 && $d < $reach
+              && abs($other_arrival - $driver_arrival) <= $tolerance} {
             set best $other_net
             set best_distance $d
+            set best_arrival $other_arrival
           }
         }
-        if {$best eq "" || $best_distance >= $distance / 2 || $best_distance >= $reach} {
-          puts [format "eco: %s stays on %s, %.1f um from its buffer, no leaf of %s nearer than %.1f um" \
-            [$iterm getName] [$net getName] [expr {$distance / 1000.0}] $root [expr {$best_distance / 1000.0}]]
+        if {$best eq ""} {
+          puts "eco: $far and stays, no leaf of $root near it within $tolerance ps of its leaf's arrival"
           continue
         }
+
+        set before [eco_register_setup $inst_name]
         $iterm disconnect
         $iterm connect $best
-        lappend moved [format "%s from %s (%.1f um) to %s (%.1f um)" [$iterm getName] [$net getName] \
-          [expr {$distance / 1000.0}] [$best getName] [expr {$best_distance / 1000.0}]]
+        set after [eco_register_setup $inst_name]
+        if {$after < $reserve} {
+          $iterm disconnect
+          $iterm connect $net
+          puts [format "eco: %s and stays, setup %.1f ps on %s" $far $after [$best getName]]
+          continue
+        }
+        lappend moved [format "%s from %s (%.1f um, buffer at %.1f ps) to %s (%.1f um, %.1f ps), setup %.6g to %.6g\
+          ps" [$iterm getName] [$net getName] [expr {$distance / 1000.0}] $driver_arrival [$best getName] \
+          [expr {$best_distance / 1000.0}] $best_arrival $before $after]
       }
     }
   }

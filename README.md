@@ -173,8 +173,8 @@ before commit 1041c29).
 | command | what it does |
 |---|---|
 | `make synth`, `make placement`, `make cts`, `make grt`, `make route`, `make final` | flow stages, each in a make of its own with the banned-cell and Vt report of its netlist; `make place` stops after global placement, as CI does |
-| `make patch` | the post-route stage of make signoff: PATCH_ROUNDS rounds of the timing patch on the router's database, on its extraction. By default (PATCH_BUFFERS=0) threshold swaps only, for hold and then slew, which keep every cell's outline and pins and route nothing; with PATCH_BUFFERS=1 also the resizer's repairs, routing the changed nets and those whose wires pass the new cells' pins around held wires, a chunk a session; `make eco-patch` runs one more round |
-| `make signoff` | route, the timing patch, finishing and GDS, the views, the own checks, the whole sign-off (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) and the hand-off folder with its views check |
+| `make patch` | the post-route stage of make signoff on the router's database and its extraction: registers far from their leaf buffer moved to a nearer leaf, threshold swaps, the resizer's slew and hold repairs, and the changed nets routed by an incremental global route and the detailed router over the whole database |
+| `make signoff` | route, the post-route stage, finishing and GDS, the views, the own checks, the whole sign-off (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) and the hand-off folder with its views check |
 | `make views`, `make views-check`, `make handoff` | hand-off views from the final database (GDS, abstract, a timing model for each corner, netlist, parasitics for each corner, the constraints of each mode), their check as the SoC reads them, and build/handoff with the sign-off reports |
 | `make reset-order` | power-up with presetn at its shortest and rst_n released first, from two-state power-up values (RTL simulation) |
 | `make clock-report` | the tree's arrivals at flops, gates and SRAM clock pins, and the hold buffers by the pins they drive |
