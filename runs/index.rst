@@ -177,3 +177,35 @@ Runs
      - not run
      - 66,794 standard cells after global route (port buffers)
      - r15_make_signoff.rst
+   * - trial of the post-route stage on r15's router database (first version, without the leaf move)
+     - post-route stage: edits, incremental global route, detailed routing of the whole database (6 threads, 36
+       min, peak 32 GB)
+     - +19.4 on its extraction
+     - 0
+     - +2.1 on its extraction (r15's patch: -21.4)
+     - not run
+     - 2 router violations after 16 iterations (r15's M4 pair at banks 14 and 15)
+     - r15's cells and 10 new
+     - r16_post_route_stage.rst
+   * - make signoff from an empty build folder (--record), global route at 15 ps of hold, post-route stage routed
+       by the detailed router over the whole database
+     - GDS and full sign-off, one command (3 h 45 min): SIGNOFF FAIL (slack, clocks and electrical on stale pending
+       rows only), open routing; views check 26 of 26
+     - +17.7 on the router's database, +17.7 after the stage; +18.3 (signoff)
+     - 0
+     - -5.5 on the router's database (TNS -9.3), +2.5 after the stage; +2.5 (signoff)
+     - 94 after ten iterations
+     - 12 router violations after iteration 28, 5 after the stage; sign-off: 5 routing violations, no DRC marker
+       beyond a stock block's, LVS clean
+     - 62,846 standard cells after global route (4,743 hold buffers); stage: 2 cells added, 12 swapped, 2
+       registers moved to another leaf
+     - r16_post_route_stage.rst
+   * - trials on r16's databases: tree options, power stacks beside the SRAM pin edges
+     - clock tree (two option sets); detailed routing of the whole database after removing stacks
+     - not judged
+     - 0
+     - not judged
+     - not run
+     - see the record
+     - tree: 1,964 and 2,004 hold buffers
+     - r16_post_route_stage.rst

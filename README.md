@@ -6,83 +6,70 @@ Grimma-TLU is a 32-lane table-lookup gather unit for a camera SoC's vision DSP. 
 and replay the rest. Tables are filled from a 128-bit AXI4-Stream, and an APB port holds the mode and the counters.
 It is one flat hard macro on ASAP7 at 800 MHz, built with a yield-approved subset of the cell library.
 
-![r15 routed layout: cells, the sixteen SRAM banks and the M6 and M7 wiring](runs/layout.png)
+![r16 routed layout: cells, the sixteen SRAM banks and the M6 and M7 wiring](runs/layout.png)
 
 ## Targets and results
 
-Not signed off. The figures below come from r15 (runs/r15), ``make signoff`` with --record from an empty build folder
-in a clean checkout of commit e8097d4: SIGNOFF FAIL, with hold missed by 21.4 ps at 5 scan inputs, 3 routing
-violations at SRAM pins, 3 slew pins, 7 port registers 2.6 ps over their skew limit and 2 clock pins over their slew
-limit, each with its row in signoff/pending; lvs and drc now pass. The flow has changed once since: output port buffers
-placed at their pins (commit b7e3e99, for the views check's model arcs), run through global route in a trial but not
-in a full run.
+Not signed off. The figures below come from r16 (runs/r16_post_route_stage.rst), ``make signoff`` with --record from
+an empty build folder in a clean checkout of commit 79ddc01, which moved to commit 869d75f before its post-route
+stage (the two differ only in that stage's scripts and the documents). Sign-off gave SIGNOFF FAIL: setup, hold, slew,
+capacitance, the clock checks, LVS and DRC pass, and slack, clocks and electrical failed only on their pending rows,
+which no longer fail and are now removed. The routing check is open with 5 spacing violations at two SRAM pin
+corners, listed in signoff/pending with global route's overflow. The release run is still to come.
 
 The RTL was frozen at commit f0af422 and changed since only to guard the order of the two resets (commits 9018083 and
 bcf087c): 48,293 standard cells and 16 SRAM macros at synthesis, and a die of 184.896 x 154.170 um (46.3% starting
-utilization at 1.2:1), as the specification's Floorplan section derives. r15's sign-off (21 minutes) passed 22
-checks; it failed slack (hold), and lvs and drc only on their pending rows, which no longer failed and are now
-removed. runs/signoff.csv holds this run's figures. The SRAM has only a typical-corner view, so every timing, power and
-IR figure through a bank is an estimate.
+utilization at 1.2:1), as the specification's Floorplan section derives. r16's sign-off took 23 minutes, and
+runs/signoff.csv holds its figures. The SRAM has only a typical-corner view, so every timing, power and IR figure
+through a bank is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | peak lookup rate | at least 25.6 G lookups/s | 25.6 | signoff bench, workload run (RTL of bcf087c) |
 | conflict-free latency | at most 10 cycles | 8 | signoff bench, workload run (RTL of bcf087c) |
-| core clock at SS, 0.63 V, 100 C | 1.25 ns, 35 ps setup uncertainty | +14.0 ps (signoff slack, r15; r14: +34.2 ps) | runs/r15 |
-| hold at SS and FF | 8 ps uncertainty | -21.4 ps at FF, 5 scan inputs under one wide clock leaf net (signoff, r15; r14: +2.3 ps) | runs/r15 |
-| synthesized instances | at most 100,000 (planned 50,000) | 48,309 (48,293 standard, 16 SRAMs) | runs/r15 |
-| standard cells after the clock tree | about 50,000 | 60,072, after global route 67,689 | runs/r15 |
-| banned cells | 0 on every netlist | 0 at synthesis, placement, tree, global route, route, after the patch and final (r15) | scripts/cell_report.py, runs/r15 |
-| SLVT share | at most 25% | 20.8% synthesis, 17.8% placement, 16.6% tree, 14.7% global route, route, after the patch and at the end | scripts/cell_report.py, runs/r15 |
-| outline | 1.2:1 from 46% starting utilization, fixed at RTL freeze | 184.896 x 154.170 um die, 46.3% | scripts/check_floorplan.py (r15) |
-| scan | 8 chains | 8 chains of 1,002 or 1,003 flops, stitched by clock branch | scripts/scan_shift_sim.py (r15) |
+| core clock at SS, 0.63 V, 100 C | 1.25 ns, 35 ps setup uncertainty | +18.3 ps (signoff slack, r16; r15: +14.0 ps) | runs/r16 |
+| hold at SS and FF | 8 ps uncertainty | +2.5 ps at FF (signoff, r16; r15: -21.4 ps) | runs/r16 |
+| synthesized instances | at most 100,000 (planned 50,000) | 48,309 (48,293 standard, 16 SRAMs) | runs/r16 |
+| standard cells after the clock tree | about 50,000 | 59,744, after global route 62,846 | runs/r16 |
+| banned cells | 0 on every netlist | 0 at synthesis, placement, tree, global route, route and final (r16) | scripts/cell_report.py, runs/r16 |
+| SLVT share | at most 25% | 20.8% synthesis, 17.8% placement, 16.7% tree, 15.9% global route and route | scripts/cell_report.py, runs/r16 |
+| outline | 1.2:1 from 46% starting utilization, fixed at RTL freeze | 184.896 x 154.170 um die, 46.3% | scripts/check_floorplan.py (r16) |
+| scan | 8 chains | 8 chains of 1,002 or 1,003 flops, stitched by clock branch | scripts/scan_shift_sim.py (r16) |
 | line and branch coverage | 90% each | 99.5% and 99.4% | signoff coverage (RTL of bcf087c) |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (1 set aside), 19 of 20 | signoff mutants (RTL of bcf087c) |
-| global route overflow | none | 95 gcell edges after ten iterations, at the band-facing pin-edge corners of banks 5, 6, 13 and 14 (r14: 89) | runs/r15 |
-| detailed routing | no violation | 3 after iteration 30; sign-off's routing check 3 (2 M4 spacings, 1 M4 short at the pins of banks 6, 14 and 15; r14: 765) | runs/r15 |
-| reserved M7 tracks | no block wire or via | none on r15's final database | scripts/check_m7.py, runs/r15 |
-| slew and capacitance | Liberty and SDC limits | sign-off: 3 slew pins at SS over 0.32 ns (worst 0.482 ns at wire13808/A), no capacitance miss (r14: 6) | runs/r15 |
-| clock gates | enables timed against a clock close to their registers' | 738 gates, each 20.7 to 50.9 ps ahead of its registers at SS | make clock-report, runs/r15 |
-| hold buffers | a small share of the 7,936 flops | 9,297 before routing: 2,029 after the tree (81 SRAM, 214 scan, 1,734 functional) and 7,268 more at global route's 20 ps margin (4,815 of them on scan hops); none in the patch | make clock-report, runs/r15 |
-| port register skew | 62.5 ps from the mean | 65.1 ps at SS at 7 of 2,649 port registers; 2 clock pins over 60 ps of slew at TT, worst 144.8 ps | signoff clocks, runs/r15 |
-| DRC | no class beyond a stock block's | passes (r14: 104 markers) | signoff drc, runs/r15 |
-| LVS | clean | passes (r14: 37 shorts) | signoff lvs, runs/r15 |
-| static IR drop | 3% a rail | passes: VDD 1.12%, VSS 0.87%; 57.45 mW (estimates) | signoff ir, power, runs/r15 |
-| M8 and M9 only for power | no signal above M7 | passes (r15) | signoff routing |
-| hand-off views | model arcs within 5 ps of the block's timing | 24 of 26 items pass; rsp_valid's clock-to-output arcs 18 to 21 ps early in both models | scripts/check_views.py, runs/r15 |
+| global route overflow | none | 94 gcell edges after ten iterations, at the band-facing pin-edge corners of banks 5, 6, 13 and 14 (r15: 95) | runs/r16 |
+| detailed routing | no violation | 12 after the main routing, 5 after the post-route stage; sign-off's routing check 5 spacings against power via stacks at banks 6 and 14 (r15: 3) | runs/r16 |
+| reserved M7 tracks | no block wire or via | none on r16's final database | scripts/check_m7.py, runs/r16 |
+| slew and capacitance | Liberty and SDC limits | passes at every corner, worst slew 0.302 ns at SS against 0.32 ns (r15: 3 pins over) | signoff electrical, runs/r16 |
+| clock gates | enables timed against a clock close to their registers' | 741 gates, each 20.7 to 50.7 ps ahead of its registers at SS | make clock-report, runs/r16 |
+| hold buffers | a small share of the 7,936 flops | 4,743 before routing: 1,964 after the tree (96 SRAM, 142 scan, 1,726 functional) and 2,779 more at global route's 15 ps margin; 1 in the post-route stage | make clock-report, runs/r16 |
+| port register skew | 62.5 ps from the mean | passes: 58.4 ps at FF, 54.6 ps at SS; clock pin slew 47.8 ps at TT against 60 ps (r15: 65.1 ps and 144.8 ps) | signoff clocks, runs/r16 |
+| DRC | no class beyond a stock block's | passes | signoff drc, runs/r16 |
+| LVS | clean | passes | signoff lvs, runs/r16 |
+| static IR drop | 3% a rail | passes: VDD 1.18%, VSS 0.73%; 56.88 mW (estimates) | signoff ir, power, runs/r16 |
+| M8 and M9 only for power | no signal above M7 | passes (r16) | signoff routing |
+| hand-off views | model arcs within 5 ps of the block's timing | 26 of 26 items pass; worst arc 1.7 ps from the routed database | scripts/check_views.py, runs/r16 |
 
 ## Status
 
 Not signed off. Closed: specification, reference model, protocol models, RTL with the reset-order guard, testbench
 with coverage and mutants, approved cell list with its report, constraints for func and shift, floorplan with the
-frozen outline, pins, M7 reservation, scan chains, placement, GDS, LVS and
-DRC, and CI from an empty build folder (7 min 13 s at commit f2843d6, all eight steps passing).
+frozen outline, pins, M7 reservation, scan chains, placement, the clock tree's checks, timing at both corners in both
+modes, slew and capacitance, GDS, LVS, DRC, IR drop, the hand-off views and their check, and CI from an empty build
+folder (7 min 41 s at commit 124c0f7, all eight steps passing).
 
-r15 made the post-route patch threshold swaps only, so that it routes nothing, and raised global route's margins to
-20 ps of hold, 30% of slew and 20% of capacitance. Routing, LVS and DRC then came out clean but for the main
-router's own 3 violations at SRAM pins: the patch's held-wire routing had been the cause of every routing, LVS and DRC
-item in r12 to r14. The router's database met setup by 19.4 ps and missed hold by 21.4 ps at 6 endpoints, all scan
-inputs; the swaps found no slower flavour on their paths, and sign-off's hold miss is the same.
+r16 replaced the post-route patch of threshold swaps with a stage that buffers what the router's database misses and
+routes its changes with the detailed router over the whole database (flow/scripts/eco_route.tcl). On r16's database
+it moved two far registers to a nearer leaf of matching arrival, made 12 threshold swaps, added 1 slew and 1 hold
+buffer, and routed 28 nets, which took hold from -5.5 to +2.5 ps and the slew misses from 11 to none. Global route
+now keeps 15 ps of hold and made 4,743 hold buffers before routing, against 9,297 in r15.
 
-The worst two hold misses are scan hops into synchroniser first stages on one leaf net of the free-running tree,
-clknet_leaf_31_clk_regs, which the tree builder made with six registers near x = 21 um and two near x = 69 um. Its
-leaf delay of 128.8 ps at FF clocks the capture register late, and the same net gives both clock pins over their slew
-limit. A smaller cluster diameter for the builder removed such wide leaf nets but spread the flops' arrivals from 73
-to 104 ps and added hold buffers (runs/r15), so it was not taken. A split that moved far registers to copies of their leaf buffer was tried, reviewed and withdrawn: on r15's
-tree it did not move the worst hold endpoint's clock, and the copies delayed the other leaves under their parents
-(runs/r15; design review, LS-1 to LS-5). Global
-route's 20 ps hold margin made 7,268 hold buffers, most on scan hops, against 2,440 at r14's 15 ps.
-
-The hand-off views are written one corner and mode a session, and scripts/check_views.py reads them back as the SoC
-would. On r15's views its pin, M7, supply, constraint and GDS items and the input and insertion arcs passed (within
-0.01 ps), and the clock-to-output arcs of rsp_valid failed, 18 to 21 ps early in both models against a 5 ps
-tolerance. The cause is found: the placer left rsp_valid's output buffer 110 um from its pin, and the model holds
-the buffer's delay over a lumped load without that wire's resistance. Commit b7e3e99 puts every output buffer at its
-pin (at most 2.7 um away after legalization, with no measurable cost through global route); no views check has yet
-judged a database placed that way.
-
-Open, with their rows in signoff/pending: slack (hold), routing (3), electrical (3 slew pins), clocks (port skew and
-clock slew) and global route overflow. The release run is still to come.
+Open: the routing check's 5 spacing violations and global route's overflow, both at the band-facing corners of the
+SRAM pin edges, with their rows in signoff/pending. The violations lie between signal wires and the grid's via
+stacks under a VSS strap on M9 that runs over the pin edges of banks 6 and 14, 0.35 um from the pins, and against
+the SRAM's own supply stacks just inside bank 14's edge. A trial on r16's database that took the strap's stacks out
+beside the pin edges left 2 of the 5, those at the SRAM's own stacks (runs/r16); its IR drop was not measured. The release run from a clean checkout is still to
+come.
 
 Known weaknesses:
 
@@ -91,62 +78,37 @@ Known weaknesses:
   early drop of the MODE handshake request (it only shortens wait states that the interface leaves free).
 - A core reset shorter than one pclk cycle, landing in the last two pclk cycles of a core register read, can reload
   the read word while the APB side samples it (Grimma-TLU specification, Known limitation). No test covers it.
-- The SRAM clocks are aimed 45 ps ahead of their bank's address register; in r13 they came within 11 ps early and
-  19 ps late of that after the tree (r12: up to 86 ps). Their taps on the free-running tree add load after the gate
-  balancing, which can move the registers below by several ps (review finding CR-3), and the balancing can leave
-  branches about 25 ps apart where 12 ps is intended (CR-4).
-- The resizer's hold repair before routing judges setup on estimated parasitics. In r10's database it left nine hold
-  buffers on the path from req_valid to u_queue.req_ready, which then missed setup by 171.4 ps while its hold slack
-  at FF was +124 ps (runs/r10). With a 20 ps setup reserve for hold repair, r12's routed database missed setup by
-  59.8 ps (r08 without it: 103.2 ps), but hold by 139.7 ps at 1,024 endpoints (r08: 82.0 ps at 1,135), all left to
-  the timing patch (runs/r12).
-- Hold repair after routing stops (RSZ-0064) at -45 ps on scan hops between a free-running and a gated clock branch
-  (runs/r09). The stage's own touch-up in front of such endpoints was meant to keep 100 ps of setup slack, but its
-  reserve was passed in seconds where the slack is read in ps, so it let every endpoint with any setup slack through
-  (found while writing the patch stage; fixed, runs/r11). r10's database was made with the fault.
-- The timing patch's buffer mode (PATCH_BUFFERS=1) routes its nets around held wires, which the router cannot move:
-  in r12 its 2,630 nets left 220 router violations, most of them M2 shorts at the new cells' pins (runs/r12), and in
-  r14 its 199 nets left 765 routing violations, 37 LVS shorts and 104 DRC markers (runs/r14). A detailed routing of
-  the whole database with its wires kept grew to 27 GB at 4 threads a quarter of the way through its first iteration
-  (runs/r13). The flow's patch is therefore threshold swaps only, and what they cannot mend stays a miss: in r15 hold
-  at 5 scan inputs and 3 slew pins (runs/r15). A post-route stage that routes its buffers inside the detailed
-  router's own session over the whole database has not been built.
+- The free-running tree's leaves are not balanced to one another. One level-2 net reaches eight leaf buffers 57 to
+  82 um away, whose registers are clocked about 90 ps after the other leaves' at SS (design review PS-2). The tree
+  builder's -balance_levels left the tree unchanged and -distance_between_buffers 30 widened the flops' arrival
+  spread (runs/r16). The port registers on those leaves stay within their 62.5 ps limit by 4 ps at FF.
+- The SRAM clocks are aimed 45 ps ahead of their bank's address register; r16's tree put the SRAM clock pins between
+  266.4 and 338.1 ps at SS. Their taps on the free-running tree add load after the gate balancing, which can move the
+  registers below by several ps (review finding CR-3), and the balancing can leave branches about 25 ps apart where
+  12 ps is intended (CR-4).
+- setup's worst path at SS runs from the replay loop (u_scheduler.remaining) into a conflict lane's clock gate enable,
+  with 18.3 ps to spare in r16; the gates take their clock about 34 ps ahead of their registers.
+- Global route's hold repair stalls on a few scan inputs of synchroniser first stages and keeps adding buffers while
+  its total slack barely moves: in r15 most of its 7,268 buffers came after the total had fallen from -5,112 to
+  -783 ps (runs/r15). The post-route stage repairs what is left on the extraction.
+- The post-route stage judges its repairs on the router's extraction, which still holds the old wires of the nets it
+  changes, and nothing repairs after its own final extraction (design review PS-5). In r16 that extraction met setup
+  and hold, and sign-off agreed within 0.6 ps.
 - Threshold swaps cannot run in global route's repair: the resizer's hold repair after them stopped with EST-0104
   (inconsistent parasitics state) in three trials (runs/r14). After replace_cell, report_worst_slack gave a stale
   -870.6 ps until the delays were invalidated; eco_vt_swap.tcl invalidates them after each pass.
-- Global route's hold margin makes most of the hold buffers: about 2,440 at 15 ps (r14, routed database within 6 ps
-  of hold) and 7,268 at 20 ps (r15, 4,815 of them on scan hops, whose short wires the estimate gets nearly right).
-  The hold buffers before routing are 1.17 a flop in r15, not the small share the closure aims for.
-- One leaf net of the free-running tree (clknet_leaf_31_clk_regs in r15) reaches registers 48 um apart; its far
-  registers are clocked late and miss clock slew, and two scan hops into synchroniser first stages miss hold under it
-  (runs/r15). The tree builder's automatic clustering makes it. A cluster diameter of 25 um widened the flops' arrival
-  spread instead, and moving far registers to copies of their leaf buffer was withdrawn after review (runs/r15;
-  design review, LS-1 to LS-5). The worst hold miss is a scan hop whose launch register sits on another leaf net.
-- The boundary timing model's clock-to-output arcs leave out the wire between an output's driver and its pin. In r15
-  the output buffers stood up to 110 um from their pins and rsp_valid's arcs were 18 to 21 ps early; commit b7e3e99
-  places them at their pins, and no full run has judged it yet.
 - Of r13's hold buffers before routing, 1,831 lie on the input ports' paths (about three on each input bit), because
   the port budgets let an input change at the mean clock arrival and the registers behind it are clocked up to 25 ps
   later with 5% late derate. The scan chains are stitched by branch before the tree, not by leaf after it.
 - Global route ends with overflow at the band-facing pin-edge corners of banks 5, 6, 13 and 14 (89 edges in r13 and
-  r14, 95 in r15), after four different attempts; detailed routing clears all but 3 violations, at the pins of banks
-  6, 14 and 15 in r15.
-- The resizer's printed count of hold buffers can differ from the cells it leaves: 187 printed against 1,730 new cells
-  on r08's database (runs/r12), 2,179 against 4,872 in one tree trial of r13, and 1,615 against 2,440 at r14's global
-  route, while other runs agree. The
-  project counts hold buffers from the database.
-- A chunk's region is the box of its nets' pins and grows with its longest net: in r12 all three spanned the die's
-  width, and each session held 42,576 to 58,786 nets (runs/r12); r14's one chunk spanned the whole die and held
-  64,129.
-- In sessions on a routed database, the resizer's repair_timing crashed in the global router's callbacks (signal
-  11) after a buffer had been removed in the database, and with placement estimates under the extraction it stopped
-  on EST-0104 (runs/r11). The patch therefore runs the resizer on the extraction first and makes its database-level
-  edits after it; in that order it has not crashed (runs/r12).
-- The patch's router (buffer mode) treats held nets as special wiring and did not apply M3's corner spacing against
-  it: the patched database has 3 such violations that r10's did not (runs/r11).
-- The patched database was read back from DEF, which drops the router's guides and the grid's supply connection
-  rules; the merge session sets the rules again (without them 193,504 fill-cell supply pins were left on no net), and
-  nothing after routing reads the guides.
+  r14, 95 in r15, 94 in r16), after four different attempts; detailed routing and the post-route stage clear all but
+  5 violations, at the pin edges of banks 6 and 14 in r16.
+- The resizer's printed count of hold buffers can differ from the cells it leaves: 45 printed at r16's global route,
+  where the database gained 2,779, and 187 against 1,730 on r08's database (runs/r12). The project counts hold
+  buffers from the database.
+- The boundary timing model's clock-to-output arcs leave out the wire between an output's driver and its pin. With
+  the output buffers at their pins (commit b7e3e99) the arcs agree within 1.7 ps (r16); a buffer moved away from its
+  pin would bring the error back.
 
 ## Use
 
@@ -155,7 +117,8 @@ Icarus Verilog 13 or later (version 12 leaves the cell models' delayed nets undr
 refuses it), Python 3 and the `signoff` command, which is the project's sign-off. `make model` also needs rumur
 (Debian package).
 
-The test command, which CI runs on every landing:
+`.ci/run` installs make and python3 from Debian where they are missing. The test command, which CI runs on every
+landing:
 
     make ci
 
@@ -163,9 +126,9 @@ It runs the reference model's unit tests, the reset-order simulation, `signoff r
 lock,design,bench,coverage,mutants` beside the flow through global placement with the banned-cell and Vt report, the
 floorplan check on the placed database, each own check on its planted bad input, and `signoff run --early` on the
 placed database. CI has the machine's 15 cores to itself, and the two long steps run side by side at 10 threads for
-sign-off and 5 for the flow. From an empty build folder, .ci/run with an empty HOME passed in 7 min 13 s at commit
-f2843d6 (all eight steps, the machine otherwise idle), and in 13 min 43 s at commit 1041c29 while a flow run took up
-to 3 threads of the same machine; one step after another at 6
+sign-off and 5 for the flow. From an empty build folder, .ci/run with an empty HOME passed in 7 min 41 s at commit
+124c0f7 (all eight steps, while a flow run's global route took one thread of the machine), in 7 min 13 s at commit
+f2843d6 with the machine otherwise idle, and in 13 min 43 s at commit 1041c29 while a flow run took up to 3 threads; one step after another at 6
 flow and 8 sign-off threads it had taken 1,986 s. The flow's own makefile runs one job at a time, since under make's
 parallel jobs it stopped on the floorplan's SDC, which it makes without a rule of its own (the failure of the landing
 before commit 1041c29).
