@@ -201,11 +201,12 @@ Runs
        registers moved to another leaf
      - r16_post_route_stage.rst
    * - trials on r16's databases: tree options, power stacks beside the SRAM pin edges
-     - clock tree (two option sets); detailed routing of the whole database after removing stacks
+     - clock tree (two option sets); detailed routing of the whole database after removing stacks (two sessions)
      - not judged
      - 0
      - not judged
      - not run
-     - see the record
+     - 2 router violations without the strap stacks at the pin-edge corners, 0 without the SRAM stripe stacks there
+       as well (r16: 5)
      - tree: 1,964 and 2,004 hold buffers
      - r16_post_route_stage.rst

@@ -137,9 +137,16 @@ peak 30.6 GB). Violations went 94, 8, 2 and stayed at 2 to the twentieth iterati
     Metal Spacing  VDD and net10950  (158.189, 113.824) - (158.259, 113.840) on M6
 
 The three on M3 and M5, beside the strap's stacks, are gone. The two left lie against the stacks that join the SRAM's
-own M4 supply stripes to M8, 0.2 um inside bank 14's west edge. IR drop was not measured on the trial's database,
-and the trial's database is not the run's. The fix for the next run is to keep both kinds of stack out of a strip
-along each SRAM pin edge, in the grid script, with the IR drop measured again.
+own M4 supply stripes to M8, 0.2 um inside bank 14's west edge.
+
+A second session took out, in addition, every stack whose centre lies within 1 um of a pin edge and within 4 um of
+either end of it, inside the macro as well: 230 stacks (1,831 shapes), the SRAM stripe stacks among them. The same 4
+nets routed again went 81, 7 and 0 violations in three iterations (12 min 35 s, peak 30.9 GB). IR drop was not
+measured on either trial's database, and neither database is the run's.
+
+The grid script now leaves those stacks out (flow/floorplan/m7_reserve.tcl): on r16's synthesis its floorplan has
+67 fewer rail stacks (7,246 VDD and 7,599 VSS remain) and 144 fewer SRAM stripe stacks (3,104 and 2,832 remain), and
+no rail is left without a stack. No full run has used it yet.
 
 Findings
 --------
@@ -151,13 +158,12 @@ Findings
 - The clocks check passes: the output buffers at their pins and the tree of this run keep the port registers within
   58.4 ps, and no clock pin misses slew.
 - The routing check's last 5 violations come from power via stacks beside the SRAM pin edges at the band-facing
-  corners.
+  corners; without those stacks the router cleared them on r16's database.
 - setup's worst path still runs from the replay loop into a conflict lane's clock gate, with 18.3 ps to spare.
 
 Next
 ----
 
-- Keep the grid's stacks, those under the M9 straps and those of the SRAM's own supply stripes, out of a strip along
-  each SRAM pin edge near the band, with the IR drop measured again (see the trial above), and review that grid
-  change as a floorplan change.
+- A full run with the grid's stacks kept out of the pin-edge corners, which judges the routing check and the IR drop
+  together.
 - The release run from a clean checkout, once the routing check passes or its attempts are exhausted.

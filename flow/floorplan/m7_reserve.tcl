@@ -123,6 +123,34 @@ if {[llength $m9_straps(VDD)] == 0 || [llength $m9_straps(VSS)] == 0} {
 }
 set margin [expr {$dbu / 10}]
 
+# Pin-access strips. Wires turning from the band into an SRAM's pins need the first micron
+# beside its pin edge: in r16 a column of stacks 0.35 um from the pins of banks 6 and 14,
+# and the SRAM's own supply stacks just inside the edge, left the router 5 spacing
+# violations at the band-facing corners. No stack stands within 1 um of a pin edge and
+# 4 um of either end of it, unless a rail would otherwise have none.
+set pin_strips {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::floorplan_sram_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+  foreach end [list [$box yMin] [$box yMax]] {
+    lappend pin_strips [list [expr {$edge - $dbu}] [expr {$end - 4 * $dbu}] [expr {$edge + $dbu}] \
+      [expr {$end + 4 * $dbu}]]
+  }
+}
+
+proc in_pin_strip {strips x y} {
+  foreach strip $strips {
+    lassign $strip lx ly ux uy
+    if {$x > $lx && $x < $ux && $y > $ly && $y < $uy} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Rails to M9: one stack where each rail crosses a strap of its net
 set m4_level [[$tech findLayer M4] getRoutingLevel]
 set m8_level [[$tech findLayer M8] getRoutingLevel]
@@ -130,19 +158,39 @@ set m9_level [[$tech findLayer M9] getRoutingLevel]
 foreach net_name {VDD VSS} {
   set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
   set count 0
-  foreach strap $m9_straps($net_name) {
-    lassign $strap strap_lx strap_ly strap_ux strap_uy
-    set x [nearest_free_track $free_tracks [expr {($strap_lx + $strap_ux) / 2}]]
-    foreach rail $rails($net_name) {
-      lassign $rail rail_lx rail_ly rail_ux rail_uy
-      if {$x - $margin < $rail_lx || $x + $margin > $rail_ux} {
-        continue
+  set skipped 0
+  set kept_in_strip 0
+  foreach rail $rails($net_name) {
+    lassign $rail rail_lx rail_ly rail_ux rail_uy
+    set y [expr {($rail_ly + $rail_uy) / 2}]
+    set crossings {}
+    foreach strap $m9_straps($net_name) {
+      lassign $strap strap_lx strap_ly strap_ux strap_uy
+      set x [nearest_free_track $free_tracks [expr {($strap_lx + $strap_ux) / 2}]]
+      if {$x - $margin >= $rail_lx && $x + $margin <= $rail_ux} {
+        lappend crossings $x
       }
-      add_supply_stack $swire $x [expr {($rail_ly + $rail_uy) / 2}] $m2_level $m9_level
+    }
+    set stacks {}
+    foreach x $crossings {
+      if {[in_pin_strip $pin_strips $x $y]} {
+        incr skipped
+      } else {
+        lappend stacks $x
+      }
+    }
+    if {[llength $stacks] == 0 && [llength $crossings] > 0} {
+      set stacks [lrange $crossings 0 0]
+      incr skipped -1
+      incr kept_in_strip
+    }
+    foreach x $stacks {
+      add_supply_stack $swire $x $y $m2_level $m9_level
       incr count
     }
   }
-  puts "Supply stacks: $count from M2 rails to M9 on $net_name"
+  puts "Supply stacks: $count from M2 rails to M9 on $net_name, $skipped left out beside SRAM pin edges,\
+    $kept_in_strip kept there as a rail's only stack"
 }
 
 # SRAM stripes to M8: stacks every fourth free track along each M4 stripe that lies
@@ -188,7 +236,7 @@ foreach net_name {VDD VSS} {
                   || $x < $strap_lx || $x > $strap_ux} {
                 continue
               }
-              if {$column % 4 == 0} {
+              if {$column % 4 == 0 && ![in_pin_strip $pin_strips $x $y]} {
                 add_supply_stack $swire $x $y $m4_level $m8_level
                 incr count
               }

@@ -67,8 +67,10 @@ now keeps 15 ps of hold and made 4,743 hold buffers before routing, against 9,29
 Open: the routing check's 5 spacing violations and global route's overflow, both at the band-facing corners of the
 SRAM pin edges, with their rows in signoff/pending. The violations lie between signal wires and the grid's via
 stacks under a VSS strap on M9 that runs over the pin edges of banks 6 and 14, 0.35 um from the pins, and against
-the SRAM's own supply stacks just inside bank 14's edge. A trial on r16's database that took the strap's stacks out
-beside the pin edges left 2 of the 5, those at the SRAM's own stacks (runs/r16); its IR drop was not measured. The release run from a clean checkout is still to
+the SRAM's own supply stacks just inside bank 14's edge. On r16's database, a trial without both kinds of stack at
+the pin-edge corners routed the 4 nets again with no violation (runs/r16). The grid script now leaves those stacks
+out (commit after 9ff4ed2, flow/floorplan/m7_reserve.tcl); no full run has used it, and its IR drop is not yet
+measured. The release run from a clean checkout is still to
 come.
 
 Known weaknesses:
