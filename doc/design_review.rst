@@ -8,7 +8,8 @@ split clock gates and the reset hold, given the requirements, the specification 
 came from a review of a proposed split of the free-running tree's wide leaf nets, given the same documents and the
 change, which led to its withdrawal. PS-1 to PS-8 came from a review of the post-route stage that routes its changes
 with the detailed router over the whole database and moves far registers to a nearer leaf, given the same documents
-and the change. Each finding
+and the change. PG-1 to PG-6 came from a review of the grid change that keeps supply stacks out of the SRAM pin-edge
+corners, given the same documents and the change. Each finding
 below has the case that failed, its severity, the fix now in the Grimma-TLU specification, and the test or run that
 covers it. Bench runs are named by their ``+test`` value.
 
@@ -269,6 +270,43 @@ covers it. Bench runs are named by their ``+test`` value.
      - The specification's Floorplan section and the script's comment now describe the stage as it runs; r15's record
        is left as written, and this finding corrects it.
      - Grimma-TLU specification (documentation only)
+   * - PG-1
+     - The specification still said that each crossing has one stack, the strip's sizes sat in the script, and the
+       records did not give the change's IR drop.
+     - low
+     - The specification qualifies the sentence, the sizes are floorplan settings, and r16's record gives the IR
+       estimate below. No placement check of the strips has been added.
+     - Grimma-TLU specification; runs/r16
+   * - PG-2
+     - The first version also cleared strips at the die-edge ends of the pin edges, where no violation was ever
+       seen, and took 60 of its 144 SRAM stripe stacks there.
+     - low
+     - Strips now stand only at the band-facing end of each pin edge: 67 rail and 84 SRAM stripe stacks are left out.
+     - the floorplan log of each run
+   * - PG-3
+     - A rail left without a stack would be found only by the full sign-off's grid check.
+     - low
+     - The hook stops with an error on a rail that meets no strap of its net, and a rail whose crossings all lie in
+       strips keeps one stack. The error has not been seen to fire on a planted fault.
+     - the floorplan step of every flow run, CI included
+   * - PG-4
+     - The first version looked up the nearest M7 track once for each rail and strap pair, which made the hook
+       slower (27 to 40 s).
+     - low
+     - The track is looked up once for each strap; the hook now takes 10 s.
+     - the floorplan log
+   * - PG-5
+     - Sign-off's IR script on a copy of r16's final database without the first version's 211 stacks gave the same
+       worst drop (1.18% VDD, 0.73% VSS) and at most 2.3 mV more on VDD in the rows beyond the band-facing corners.
+     - low
+     - None needed. The next full run's IR check covers the change.
+     - sign-off's ir check on the next full run
+   * - PG-6
+     - The second routing trial also removed 19 of the SRAM grid's M8-M9 via arrays, which the change keeps, so its
+       database is no valid grid for IR, though its routing result stands for the change.
+     - low
+     - r16's record says so.
+     - runs/r16
 
 The protocol models later found further faults in the plan as fixed here. They and the rules they produced are listed
 in the Grimma-TLU specification, Protocol models.

@@ -506,10 +506,10 @@ them. All three take the tracks from the database's track grid.
 
 Power straps run only on M8 (horizontal) and M9 (vertical), and no strap runs on M3 to M7. Cells take power from M1 and
 M2 followpin rails through via stacks at the M9 crossings, and the stacks keep off the reserved M7 tracks. Each
-crossing has one stack of single cuts from V2 to V8: the grid generator's own stacks are removed whole, since a cut
+crossing outside the pin strips below has one stack of single cuts from V2 to V8: the grid generator's own stacks are removed whole, since a cut
 of theirs left beside a stack's own broke the deck's V8 width and spacing rules (runs/r08, runs/r09). The SRAM M4
 supply stripes are joined by stacks to M8, and the SRAM grid's M8-M9 via arrays keep a cut pitch of 0.114 um. No
-stack of either kind stands within 1 um of an SRAM pin edge and within 4 um of either end of that edge, unless a rail
+stack of either kind stands within 1 um of an SRAM pin edge and within 4 um of its band-facing end, unless a rail
 would otherwise have none, because the wires that turn from the band into the pins at those corners need the room
 (runs/r16). The block's supply pins are its M9 straps. Static IR drop is held to 3% per rail.
 

@@ -140,13 +140,17 @@ The three on M3 and M5, beside the strap's stacks, are gone. The two left lie ag
 own M4 supply stripes to M8, 0.2 um inside bank 14's west edge.
 
 A second session took out, in addition, every stack whose centre lies within 1 um of a pin edge and within 4 um of
-either end of it, inside the macro as well: 230 stacks (1,831 shapes), the SRAM stripe stacks among them. The same 4
-nets routed again went 81, 7 and 0 violations in three iterations (12 min 35 s, peak 30.9 GB). IR drop was not
-measured on either trial's database, and neither database is the run's.
+either end of it, inside the macro as well: 230 stacks (1,831 shapes), the SRAM stripe stacks among them, and also 19
+of the SRAM grid's M8-M9 via arrays, which the grid change keeps. The same 4 nets routed again went 81, 7 and 0
+violations in three iterations (12 min 35 s, peak 30.9 GB). Neither trial's database is the run's, and the second
+is no valid grid for IR. In the review of the grid change, sign-off's IR script on a copy of r16's final database
+without 211 such stacks gave the same worst drop as r16 (1.18% VDD, 0.73% VSS) and at most 2.3 mV more on VDD in the
+rows beyond the band-facing corners (an estimate).
 
-The grid script now leaves those stacks out (flow/floorplan/m7_reserve.tcl): on r16's synthesis its floorplan has
-67 fewer rail stacks (7,246 VDD and 7,599 VSS remain) and 144 fewer SRAM stripe stacks (3,104 and 2,832 remain), and
-no rail is left without a stack. No full run has used it yet.
+The grid script now leaves those stacks out at the band-facing end of each pin edge (flow/floorplan/m7_reserve.tcl,
+after its review, design review PG-1 to PG-6): on r16's synthesis its floorplan has 67 fewer rail stacks (7,246 VDD
+and 7,599 VSS remain) and 84 fewer SRAM stripe stacks (3,152 and 2,844 remain), and no rail is left without a stack.
+No full run has used it yet.
 
 Findings
 --------

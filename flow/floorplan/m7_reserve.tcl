@@ -123,11 +123,14 @@ if {[llength $m9_straps(VDD)] == 0 || [llength $m9_straps(VSS)] == 0} {
 }
 set margin [expr {$dbu / 10}]
 
-# Pin-access strips. Wires turning from the band into an SRAM's pins need the first micron
-# beside its pin edge: in r16 a column of stacks 0.35 um from the pins of banks 6 and 14,
-# and the SRAM's own supply stacks just inside the edge, left the router 5 spacing
-# violations at the band-facing corners. No stack stands within 1 um of a pin edge and
-# 4 um of either end of it, unless a rail would otherwise have none.
+# Pin-access strips. Wires turning from the band into an SRAM's pins need the room beside
+# its pin edge: in r16 a column of stacks 0.35 um from the pins of banks 6 and 14, and
+# the SRAM's own supply stacks just inside the edge, left the router 5 spacing violations
+# at the band-facing corners. No stack stands in a strip along the pin edge at the
+# band-facing end, unless a rail would otherwise have none.
+set strip_width [expr {round($::floorplan_pin_strip_width * $dbu)}]
+set strip_length [expr {round($::floorplan_pin_strip_length * $dbu)}]
+set die_centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set pin_strips {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::floorplan_sram_master} {
@@ -135,10 +138,9 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   set edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
-  foreach end [list [$box yMin] [$box yMax]] {
-    lappend pin_strips [list [expr {$edge - $dbu}] [expr {$end - 4 * $dbu}] [expr {$edge + $dbu}] \
-      [expr {$end + 4 * $dbu}]]
-  }
+  set end [expr {[$box yMax] < $die_centre_y ? [$box yMax] : [$box yMin]}]
+  lappend pin_strips [list [expr {$edge - $strip_width}] [expr {$end - $strip_length}] \
+    [expr {$edge + $strip_width}] [expr {$end + $strip_length}]]
 }
 
 proc in_pin_strip {strips x y} {
@@ -160,16 +162,22 @@ foreach net_name {VDD VSS} {
   set count 0
   set skipped 0
   set kept_in_strip 0
+  set strap_tracks {}
+  foreach strap $m9_straps($net_name) {
+    lassign $strap strap_lx strap_ly strap_ux strap_uy
+    lappend strap_tracks [nearest_free_track $free_tracks [expr {($strap_lx + $strap_ux) / 2}]]
+  }
   foreach rail $rails($net_name) {
     lassign $rail rail_lx rail_ly rail_ux rail_uy
     set y [expr {($rail_ly + $rail_uy) / 2}]
     set crossings {}
-    foreach strap $m9_straps($net_name) {
-      lassign $strap strap_lx strap_ly strap_ux strap_uy
-      set x [nearest_free_track $free_tracks [expr {($strap_lx + $strap_ux) / 2}]]
+    foreach x $strap_tracks {
       if {$x - $margin >= $rail_lx && $x + $margin <= $rail_ux} {
         lappend crossings $x
       }
+    }
+    if {[llength $crossings] == 0} {
+      error "m7_reserve: $net_name rail at y = [expr {$y / double($dbu)}] um meets no M9 strap of its net"
     }
     set stacks {}
     foreach x $crossings {
@@ -179,7 +187,7 @@ foreach net_name {VDD VSS} {
         lappend stacks $x
       }
     }
-    if {[llength $stacks] == 0 && [llength $crossings] > 0} {
+    if {[llength $stacks] == 0} {
       set stacks [lrange $crossings 0 0]
       incr skipped -1
       incr kept_in_strip

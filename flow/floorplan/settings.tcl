@@ -35,3 +35,8 @@ set ::floorplan_pin_band_margin 2.0
 # Reserved M7 tracks: every third router track, from the die origin
 set ::floorplan_m7_period 3
 set ::floorplan_m7_reserved_phase 2
+
+# No supply stack within this strip beside an SRAM pin edge (um across the edge, um
+# along it from the band-facing end), where the router needs the room (runs/r16)
+set ::floorplan_pin_strip_width 1.0
+set ::floorplan_pin_strip_length 4.0

@@ -68,9 +68,10 @@ Open: the routing check's 5 spacing violations and global route's overflow, both
 SRAM pin edges, with their rows in signoff/pending. The violations lie between signal wires and the grid's via
 stacks under a VSS strap on M9 that runs over the pin edges of banks 6 and 14, 0.35 um from the pins, and against
 the SRAM's own supply stacks just inside bank 14's edge. On r16's database, a trial without both kinds of stack at
-the pin-edge corners routed the 4 nets again with no violation (runs/r16). The grid script now leaves those stacks
-out (commit after 9ff4ed2, flow/floorplan/m7_reserve.tcl); no full run has used it, and its IR drop is not yet
-measured. The release run from a clean checkout is still to
+the pin-edge corners routed the 4 nets again with no violation (runs/r16). From commit b5f9fdc on, the grid script
+leaves those stacks out at the band-facing end of each SRAM pin edge (flow/floorplan/m7_reserve.tcl, reviewed as
+design review PG-1 to PG-6). No full run has used it; sign-off's IR script on a copy of r16's final database without
+such stacks gave the same worst drop (an estimate). The release run from a clean checkout is still to
 come.
 
 Known weaknesses:
@@ -108,6 +109,8 @@ Known weaknesses:
 - The resizer's printed count of hold buffers can differ from the cells it leaves: 45 printed at r16's global route,
   where the database gained 2,779, and 187 against 1,730 on r08's database (runs/r12). The project counts hold
   buffers from the database.
+- The grid hook's new stop on a rail that meets no strap of its net has not been seen to fire on a planted fault,
+  and no placement check looks at the pin strips (design review PG-1, PG-3).
 - The boundary timing model's clock-to-output arcs leave out the wire between an output's driver and its pin. With
   the output buffers at their pins (commit b7e3e99) the arcs agree within 1.7 ps (r16); a buffer moved away from its
   pin would bring the error back.
