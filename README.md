@@ -15,7 +15,8 @@ an empty build folder in a clean checkout of commit 79ddc01, which moved to comm
 stage (the two differ only in that stage's scripts and the documents). Sign-off gave SIGNOFF FAIL: setup, hold, slew,
 capacitance, the clock checks, LVS and DRC pass, and slack, clocks and electrical failed only on their pending rows,
 which no longer fail and are now removed. The routing check is open with 5 spacing violations at two SRAM pin
-corners, listed in signoff/pending with global route's overflow. The release run is still to come.
+corners, listed in signoff/pending with global route's overflow. The flow has changed since r16 in its power grid
+only (commits b5f9fdc and ca05569, below), which no full run has used yet. The release run is still to come.
 
 The RTL was frozen at commit f0af422 and changed since only to guard the order of the two resets (commits 9018083 and
 bcf087c): 48,293 standard cells and 16 SRAM macros at synthesis, and a die of 184.896 x 154.170 um (46.3% starting
@@ -56,7 +57,7 @@ Not signed off. Closed: specification, reference model, protocol models, RTL wit
 with coverage and mutants, approved cell list with its report, constraints for func and shift, floorplan with the
 frozen outline, pins, M7 reservation, scan chains, placement, the clock tree's checks, timing at both corners in both
 modes, slew and capacitance, GDS, LVS, DRC, IR drop, the hand-off views and their check, and CI from an empty build
-folder (7 min 41 s at commit 124c0f7, all eight steps passing).
+folder (7 min 52 s at commit ca05569, all eight steps passing).
 
 r16 replaced the post-route patch of threshold swaps with a stage that buffers what the router's database misses and
 routes its changes with the detailed router over the whole database (flow/scripts/eco_route.tcl). On r16's database
@@ -131,8 +132,9 @@ It runs the reference model's unit tests, the reset-order simulation, `signoff r
 lock,design,bench,coverage,mutants` beside the flow through global placement with the banned-cell and Vt report, the
 floorplan check on the placed database, each own check on its planted bad input, and `signoff run --early` on the
 placed database. CI has the machine's 15 cores to itself, and the two long steps run side by side at 10 threads for
-sign-off and 5 for the flow. From an empty build folder, .ci/run with an empty HOME passed in 7 min 41 s at commit
-124c0f7 (all eight steps, while a flow run's global route took one thread of the machine), in 7 min 13 s at commit
+sign-off and 5 for the flow. From an empty build folder, .ci/run with an empty HOME passed in 7 min 52 s at commit
+ca05569 (all eight steps, the machine otherwise idle), in 7 min 41 s at commit 124c0f7 while a flow run's global
+route took one thread of the machine, in 7 min 13 s at commit
 f2843d6 with the machine otherwise idle, and in 13 min 43 s at commit 1041c29 while a flow run took up to 3 threads; one step after another at 6
 flow and 8 sign-off threads it had taken 1,986 s. The flow's own makefile runs one job at a time, since under make's
 parallel jobs it stopped on the floorplan's SDC, which it makes without a rule of its own (the failure of the landing
