@@ -70,6 +70,9 @@ bad-inputs:
 	! python3 scripts/check_m7.py $(BAD)/planted.odb
 	python3 tests/cases/reset_sync_open.py $(SYNTH_NETLIST) $(BAD)/reset_sync_open.v
 	! python3 scripts/reset_xcheck.py $(BAD)/reset_sync_open.v --core-reset-cycles 24 --work $(BAD)/reset_xcheck
+	GRID_ODB=$(FLOW_RESULTS)/2_4_floorplan_pdn.odb openroad -exit -no_splash -threads 1 \
+	  tests/cases/grid_rail_without_strap.tcl > $(BAD)/grid_rail.log 2>&1; test $$? -ne 0
+	grep -q "meets no M9 strap of its net" $(BAD)/grid_rail.log
 
 # Detailed routing, the timing patch, the finishing steps and GDS, the views, the own checks, sign-off and the
 # hand-off folder with its views check. The steps after routing run in a make of their own, which reads the makefiles

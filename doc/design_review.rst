@@ -287,8 +287,9 @@ covers it. Bench runs are named by their ``+test`` value.
      - A rail left without a stack would be found only by the full sign-off's grid check.
      - low
      - The hook stops with an error on a rail that meets no strap of its net, and a rail whose crossings all lie in
-       strips keeps one stack. The error has not been seen to fire on a planted fault.
-     - the floorplan step of every flow run, CI included
+       strips keeps one stack. On a VSS rail piece planted between two straps the hook stops with that error
+       (tests/cases/grid_rail_without_strap.tcl, run by make bad-inputs in CI).
+     - the floorplan step of every flow run, CI included; make bad-inputs
    * - PG-4
      - The first version looked up the nearest M7 track once for each rail and strap pair, which made the hook
        slower (27 to 40 s).

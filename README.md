@@ -110,8 +110,8 @@ Known weaknesses:
 - The resizer's printed count of hold buffers can differ from the cells it leaves: 45 printed at r16's global route,
   where the database gained 2,779, and 187 against 1,730 on r08's database (runs/r12). The project counts hold
   buffers from the database.
-- The grid hook's new stop on a rail that meets no strap of its net has not been seen to fire on a planted fault,
-  and no placement check looks at the pin strips (design review PG-1, PG-3).
+- No placement check looks at the grid's pin strips (design review PG-1). The hook's stop on a rail that meets no
+  strap of its net fires on a planted rail piece in `make bad-inputs` (tests/cases/grid_rail_without_strap.tcl).
 - The boundary timing model's clock-to-output arcs leave out the wire between an output's driver and its pin. With
   the output buffers at their pins (commit b7e3e99) the arcs agree within 1.7 ps (r16); a buffer moved away from its
   pin would bring the error back.
