@@ -8,9 +8,9 @@ register file, and takes the fill stream and APB on its south edge. Its ports an
 Grimma-TLU interface. The response port has no ready, and the DSP's load pipeline must take a response in each cycle
 in which ``rsp_valid`` is 1.
 
-The figures below come from the full run ``make signoff`` of runs/r16, and from the views check on that run's
-database (``make views-check``). That block is not signed off (see Known limitations), and its views are those of a
-block still open. Where a figure rests on the typical-only SRAM model it is marked as an estimate.
+The figures below come from the full run ``make signoff`` of runs/r17, and from the views check on that run's
+database (``make views-check``). Sign-off of that database passes with the current pending list; the release run,
+from a clean checkout, is still to come (see Known limitations). Where a figure rests on the typical-only SRAM model it is marked as an estimate.
 
 Pin order
 =========
@@ -155,34 +155,35 @@ insertion delay below. The port registers lie within the given distance of the m
      - port registers (ps)
    * - ``clk``
      - SS
-     - 210.7
-     - 307.2
-     - 339.6
-     - 54.6
+     - 206.9
+     - 311.1
+     - 335.3
+     - 43.7
    * - ``clk``
      - FF
-     - 140.6
-     - 193.0
-     - 250.6
-     - 58.4
+     - 136.0
+     - 193.7
+     - 234.5
+     - 40.4
    * - ``pclk``
      - SS
-     - 58.5
-     - 99.1
-     - 96.2
-     - 16.5
+     - 59.9
+     - 93.5
+     - 91.0
+     - 14.5
    * - ``pclk``
      - FF
-     - 37.1
-     - 62.7
-     - 71.8
-     - 15.7
+     - 37.7
+     - 58.2
+     - 67.0
+     - 14.2
 
-The mean and the port registers' distance from it come from sign-off's clocks check in r16, which applies its late
-derate to the arrivals, and the earliest and latest arrival from the views check on r16's database, which applies
+The mean and the port registers' distance from it come from sign-off's clocks check in r17, which applies its late
+derate to the arrivals, and the earliest and latest arrival from the views check on r17's database, which applies
 none, as the models carry none; that is why the mean of ``pclk`` at SS lies above the latest. The earliest and
-latest equal the models' clock tree arcs. The ``clk`` port registers stay within the 62.5 ps limit by 4.1 ps at FF,
-the closest being ``gather_pipe.u_queue.write_select[3]`` (r15 missed it by 2.6 ps at 7 registers).
+latest equal the models' clock tree arcs. The ``clk`` port registers stay within the 62.5 ps limit by 18.8 ps at SS
+and 22.1 ps at FF, the farthest being ``gather_pipe.u_response.g_group[1].data_q[18]`` (r16: 4.1 ps at FF; r15
+missed it by 2.6 ps at 7 registers).
 
 M7 reservation
 ==============
@@ -192,7 +193,7 @@ router's M7 grid, x = 0.016 + 0.064k um from the die origin (the lower left corn
 first reserved track is at x = 0.144 um and the last at 184.848 um, 963 tracks every 0.192 um. The LEF abstract
 obstructs all of M7 but an opening of 0.096 um centred on each reserved track, so a top wire there must have the
 minimum width of 0.032 um. The block's own router is kept off these tracks, and ``scripts/check_m7.py`` found no block
-wire or via on them in r16. The block's via stacks from its M9 straps down to the cells stand between the reserved
+wire or via on them in r17. The block's via stacks from its M9 straps down to the cells stand between the reserved
 tracks.
 
 Power
@@ -202,7 +203,7 @@ The block's supply pins are its M9 straps, 34 for VDD and 34 for VSS. They are 1
 the block, and alternate every 2.7 um, so each rail repeats every 5.4 um. M8 carries the block's horizontal straps and
 appears in the abstract as an obstruction. Signals stay on M1 to M7.
 
-On the bench's workload at TT the block takes 56.88 mW, of which 36.83 mW is in the 16 banks (sign-off power, r16, an
+On the bench's workload at TT the block takes 56.74 mW, of which 36.83 mW is in the 16 banks (sign-off power, r17, an
 estimate). The kit's SRAM Liberty charges 1.345 pJ a clock edge and 129 uW of leakage, about 2.3 mW a bank at 800 MHz,
 which is above the 1.5 mW a macro that the requirement assumes. We suggest the SoC power budget takes 2.3 mW a bank as
 well.
@@ -219,16 +220,18 @@ the SoC's grid down to the block's M9 pins. The block's own share is measured wi
      - left to the SoC at each block
      - limit
    * - VDD
-     - 1.18% (8.29 mV)
-     - 1.82% (12.7 mV)
+     - 1.15% (8.05 mV)
+     - 1.85% (12.9 mV)
      - 3% (21 mV at 0.7 V)
    * - VSS
-     - 0.73% (5.14 mV)
-     - 2.27% (15.9 mV)
+     - 1.00% (6.98 mV)
+     - 2.00% (14.0 mV)
      - 3% (21 mV at 0.7 V)
 
-The block's drop comes from sign-off's ir check in r16 and is an estimate. The worst point of both rails is the
-level-2 clock buffer ``clkbuf_2_0_0_clk_regs`` near (69.8, 24.3) um. It holds only when the SoC feeds all 68
+The block's drop comes from sign-off's ir check in r17 and is an estimate. The worst point of VDD is the level-2
+clock buffer ``clkbuf_2_0_0_clk_regs`` near (69.8, 24.3) um, and that of VSS the clock buffer ``clkbuf_4_11_0_clk``
+near (156.1, 42.9) um, beside the band-facing corner of bank 6, where the grid leaves out its stacks beside the SRAM
+pins. It holds only when the SoC feeds all 68
 straps. A grid that reaches only some of them leaves the block a larger drop and the SoC a smaller share.
 
 Views
@@ -269,8 +272,8 @@ The views check (``scripts/check_views.py``) reads the views back as an integrat
 order, edges and layers above, the M7 obstruction to the reserved tracks, and M8 and M9 to supply shapes only. It times
 the routed database in OpenSTA with the same constraints, one corner a session, and requires every arc of both models
 to lie within 5 ps of the block's own figure, with output arcs read at the pin capacitance plus the budget load. On
-r16's database all 26 of its items pass. The input and insertion arcs agree within 0.01 ps, and the clock-to-output
-arcs within 1.7 ps at both corners (worst ``scan_out[7]``). In r15, whose placement left ``rsp_valid``'s output buffer
+r17's database all 26 of its items pass. The input and insertion arcs agree within 0.01 ps, and the clock-to-output
+arcs within 2.19 ps at both corners (worst ``scan_out[5]``). In r15, whose placement left ``rsp_valid``'s output buffer
 110 um from its pin, the models' arcs for that output were 18 to 21 ps early, because a model holds the buffer's delay
 over a lumped load without the wire's resistance. The flow now places every output buffer at its pin. Planted faults fail the check, each on its own item: a swapped pin, an
 obstructed reserved track, a setup arc moved by 20 ps, a signal pin on M9, the shift constraints replaced by those of
@@ -286,11 +289,12 @@ do not rest on it. The SRAM clock pins' loads, part of the ``clk`` tree's arriva
 Known limitations
 =================
 
-- The block is not signed off. Sign-off of r16 is open on routing only: 5 spacing violations between signal wires and
-  power via stacks at the pin edges of banks 6 and 14. Timing at both corners in both modes, slew, capacitance, the
-  clock checks, LVS and DRC pass. The views come from this database.
-- The models give one clock-to-output figure for each edge, the latest. The earliest is up to 21.4 ps sooner at FF
-  and 32.1 ps at SS (``req_ready``, r16), and a hold check at the top on the block's outputs must keep that margin.
+- The views come from r17's database. Its own sign-off failed only on a pending row that no longer applied, and
+  judged again with that row removed it gave SIGNOFF PASS. The release run from a clean checkout, whose database the
+  released views will come from, is still to come.
+- The models give one clock-to-output figure for each edge, the latest. The earliest is up to 16.9 ps sooner at FF
+  and 28.2 ps at SS (``rsp_data[82]``, r17), and a hold check at the top on the block's outputs must keep that
+  margin.
 - The input arcs are single values, taken with a sharp edge at the pin. The slew of the SoC's driver is not in them.
 - The models carry no on-chip variation. The top's derates apply to their arcs as to any cell.
 - The models are for ``func`` only. Scan shift at the top is timed flat, with the netlist, the parasitics and

@@ -511,10 +511,10 @@ of theirs left beside a stack's own broke the deck's V8 width and spacing rules 
 supply stripes are joined by stacks to M8, and the SRAM grid's M8-M9 via arrays keep a cut pitch of 0.114 um. No
 stack of either kind stands within 1 um of an SRAM pin edge and within 4 um of its band-facing end, unless a rail
 would otherwise have none, because the wires that turn from the band into the pins at those corners need the room
-(runs/r16). The block's supply pins are its M9 straps. Static IR drop is held to 3% per rail.
+(runs/r16; with the stacks left out, r17 routed with no violation). The block's supply pins are its M9 straps. Static IR drop is held to 3% per rail.
 
 Global route leaves some overflow at the band-facing corners of the SRAM rows, where only M6 runs horizontally, and
-the detailed router clears nearly all of it. Timing is repaired at three points. After the tree it is repaired on
+the detailed router clears it (runs/r17). Timing is repaired at three points. After the tree it is repaired on
 placement parasitics, with threshold swaps on hold paths ahead of the hold buffers. Global route repairs slew,
 capacitance, setup and hold on its own parasitics, with margins of 30%, 20% and 15 ps. After detailed routing the
 post-route stage (make patch) extracts the routed layout and repairs what is left at both corners. A register more

@@ -210,3 +210,15 @@ Runs
        as well (r16: 5)
      - tree: 1,964 and 2,004 hold buffers
      - r16_post_route_stage.rst
+   * - make signoff from an empty build folder (--record), grid stacks kept out of the SRAM pin-edge corners
+     - GDS and full sign-off, one command (2 h 48 min): SIGNOFF FAIL on the routing check's stale pending row only;
+       SIGNOFF PASS on the same build with the row removed (commit 9b864ce); views check 26 of 26
+     - +34.1 on the router's database, +34.1 after the stage; +34.8 (signoff)
+     - 0
+     - +5.1 on the router's database, +5.1 after the stage; +5.1 (signoff)
+     - 77 after ten iterations
+     - 0 router violations after iteration 21, 0 after the stage; sign-off: routing passes, no DRC marker beyond a
+       stock block's, LVS clean
+     - 62,531 standard cells after global route (4,413 hold buffers); stage: 1 cell added, 4 swapped, 1 register
+       moved to another leaf
+     - r17_make_signoff.rst

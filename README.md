@@ -6,21 +6,22 @@ Grimma-TLU is a 32-lane table-lookup gather unit for a camera SoC's vision DSP. 
 and replay the rest. Tables are filled from a 128-bit AXI4-Stream, and an APB port holds the mode and the counters.
 It is one flat hard macro on ASAP7 at 800 MHz, built with a yield-approved subset of the cell library.
 
-![r16 routed layout: cells, the sixteen SRAM banks and the M6 and M7 wiring](runs/layout.png)
+![r17 routed layout: cells, the sixteen SRAM banks and the M6 and M7 wiring](runs/layout.png)
 
 ## Targets and results
 
-Not signed off. The figures below come from r16 (runs/r16_post_route_stage.rst), ``make signoff`` with --record from
-an empty build folder in a clean checkout of commit 79ddc01, which moved to commit 869d75f before its post-route
-stage (the two differ only in that stage's scripts and the documents). Sign-off gave SIGNOFF FAIL: setup, hold, slew,
-capacitance, the clock checks, LVS and DRC pass, and slack, clocks and electrical failed only on their pending rows,
-which no longer fail and are now removed. The routing check is open with 5 spacing violations at two SRAM pin
-corners, listed in signoff/pending with global route's overflow. The flow has changed since r16 in its power grid
-only (commits b5f9fdc and ca05569, below), which no full run has used yet. The release run is still to come.
+Closed on r17's database, with the release run still to come. The figures below come from r17
+(runs/r17_make_signoff.rst), ``make signoff`` with --record from an empty build folder in a clean checkout of commit
+6b381d5. Its own sign-off gave SIGNOFF FAIL with 27 checks passed and one failure: the routing check's pending row,
+under which nothing failed any more (0 router violations). With that row removed (commit 9b864ce), `signoff run` on
+r17's unchanged build gave SIGNOFF PASS, 29 passed, with every figure unchanged. That is a second judgement of the
+same database, not a run from an empty build folder: the release run from a clean checkout of commit 9b864ce is that,
+and its record and the section Release 1.0 are still to come. Global route's overflow (77 edges) stays open in
+signoff/pending as the project's own row, after four attempts; detailed routing clears it.
 
 The RTL was frozen at commit f0af422 and changed since only to guard the order of the two resets (commits 9018083 and
 bcf087c): 48,293 standard cells and 16 SRAM macros at synthesis, and a die of 184.896 x 154.170 um (46.3% starting
-utilization at 1.2:1), as the specification's Floorplan section derives. r16's sign-off took 23 minutes, and
+utilization at 1.2:1), as the specification's Floorplan section derives. r17's sign-off took 22 minutes, and
 runs/signoff.csv holds its figures. The SRAM has only a typical-corner view, so every timing, power and IR figure
 through a bank is an estimate.
 
@@ -28,52 +29,48 @@ through a bank is an estimate.
 |---|---|---|---|
 | peak lookup rate | at least 25.6 G lookups/s | 25.6 | signoff bench, workload run (RTL of bcf087c) |
 | conflict-free latency | at most 10 cycles | 8 | signoff bench, workload run (RTL of bcf087c) |
-| core clock at SS, 0.63 V, 100 C | 1.25 ns, 35 ps setup uncertainty | +18.3 ps (signoff slack, r16; r15: +14.0 ps) | runs/r16 |
-| hold at SS and FF | 8 ps uncertainty | +2.5 ps at FF (signoff, r16; r15: -21.4 ps) | runs/r16 |
-| synthesized instances | at most 100,000 (planned 50,000) | 48,309 (48,293 standard, 16 SRAMs) | runs/r16 |
-| standard cells after the clock tree | about 50,000 | 59,744, after global route 62,846 | runs/r16 |
-| banned cells | 0 on every netlist | 0 at synthesis, placement, tree, global route, route and final (r16) | scripts/cell_report.py, runs/r16 |
-| SLVT share | at most 25% | 20.8% synthesis, 17.8% placement, 16.7% tree, 15.9% global route and route | scripts/cell_report.py, runs/r16 |
-| outline | 1.2:1 from 46% starting utilization, fixed at RTL freeze | 184.896 x 154.170 um die, 46.3% | scripts/check_floorplan.py (r16) |
-| scan | 8 chains | 8 chains of 1,002 or 1,003 flops, stitched by clock branch | scripts/scan_shift_sim.py (r16) |
+| core clock at SS, 0.63 V, 100 C | 1.25 ns, 35 ps setup uncertainty | +34.8 ps (signoff slack, r17; r16: +18.3 ps) | runs/r17 |
+| hold at SS and FF | 8 ps uncertainty | +5.1 ps at FF, +27.0 ps at SS (signoff, r17; r16: +2.5 ps at FF) | runs/r17 |
+| synthesized instances | at most 100,000 (planned 50,000) | 48,309 (48,293 standard, 16 SRAMs) | runs/r17 |
+| standard cells after the clock tree | about 50,000 | 59,535, after global route 62,531, final 62,532 | runs/r17 |
+| banned cells | 0 on every netlist | 0 at synthesis, placement, tree, global route, route, post-route stage and final (r17) | scripts/cell_report.py, runs/r17 |
+| SLVT share | at most 25% | 20.8% synthesis, 17.9% placement, 16.8% tree, 16.0% global route, route, post-route stage and final | scripts/cell_report.py, runs/r17 |
+| outline | 1.2:1 from 46% starting utilization, fixed at RTL freeze | 184.896 x 154.170 um die, 46.3% | scripts/check_floorplan.py (r17) |
+| scan | 8 chains | 8 chains of 1,002 or 1,003 flops, stitched by clock branch | scripts/scan_shift_sim.py (r17) |
 | line and branch coverage | 90% each | 99.5% and 99.4% | signoff coverage (RTL of bcf087c) |
 | mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (1 set aside), 19 of 20 | signoff mutants (RTL of bcf087c) |
-| global route overflow | none | 94 gcell edges after ten iterations, at the band-facing pin-edge corners of banks 5, 6, 13 and 14 (r15: 95) | runs/r16 |
-| detailed routing | no violation | 12 after the main routing, 5 after the post-route stage; sign-off's routing check 5 spacings against power via stacks at banks 6 and 14 (r15: 3) | runs/r16 |
-| reserved M7 tracks | no block wire or via | none on r16's final database | scripts/check_m7.py, runs/r16 |
-| slew and capacitance | Liberty and SDC limits | passes at every corner, worst slew 0.302 ns at SS against 0.32 ns (r15: 3 pins over) | signoff electrical, runs/r16 |
-| clock gates | enables timed against a clock close to their registers' | 741 gates, each 20.7 to 50.7 ps ahead of its registers at SS | make clock-report, runs/r16 |
-| hold buffers | a small share of the 7,936 flops | 4,743 before routing: 1,964 after the tree (96 SRAM, 142 scan, 1,726 functional) and 2,779 more at global route's 15 ps margin; 1 in the post-route stage | make clock-report, runs/r16 |
-| port register skew | 62.5 ps from the mean | passes: 58.4 ps at FF, 54.6 ps at SS; clock pin slew 47.8 ps at TT against 60 ps (r15: 65.1 ps and 144.8 ps) | signoff clocks, runs/r16 |
-| DRC | no class beyond a stock block's | passes | signoff drc, runs/r16 |
-| LVS | clean | passes | signoff lvs, runs/r16 |
-| static IR drop | 3% a rail | passes: VDD 1.18%, VSS 0.73%; 56.88 mW (estimates) | signoff ir, power, runs/r16 |
-| M8 and M9 only for power | no signal above M7 | passes (r16) | signoff routing |
-| hand-off views | model arcs within 5 ps of the block's timing | 26 of 26 items pass; worst arc 1.7 ps from the routed database | scripts/check_views.py, runs/r16 |
+| global route overflow | none | 77 gcell edges after ten iterations, at the band-facing pin-edge corners of banks 5, 6, 13 and 14 (r16: 94) | runs/r17 |
+| detailed routing | no violation | 0 after the main routing (iteration 21) and 0 after the post-route stage; sign-off's routing check passes (r16: 5) | runs/r17 |
+| reserved M7 tracks | no block wire or via | none on r17's final database | scripts/check_m7.py, runs/r17 |
+| slew and capacitance | Liberty and SDC limits | passes at every corner, worst slew 0.2995 ns at SS against 0.32 ns, capacitance 20.27 fF against 23.04 fF | signoff electrical, runs/r17 |
+| clock gates | enables timed against a clock close to their registers' | 716 gates, each 20.7 to 52.4 ps ahead of its registers at SS | make clock-report, runs/r17 |
+| hold buffers | a small share of the 7,936 flops | 4,413 before routing: 1,845 after the tree (26 SRAM, 146 scan, 1,673 functional) and 2,568 more at global route's 15 ps margin; none in the post-route stage | make clock-report, runs/r17 |
+| port register skew | 62.5 ps from the mean | passes: 43.7 ps at SS, 40.4 ps at FF; clock pin slew 49.5 ps at TT against 60 ps | signoff clocks, runs/r17 |
+| DRC | no class beyond a stock block's | passes | signoff drc, runs/r17 |
+| LVS | clean | passes | signoff lvs, runs/r17 |
+| static IR drop | 3% a rail | passes: VDD 1.15%, VSS 1.00%; 56.74 mW (estimates) | signoff ir, power, runs/r17 |
+| M8 and M9 only for power | no signal above M7 | passes (r17) | signoff routing |
+| hand-off views | model arcs within 5 ps of the block's timing | 26 of 26 items pass; worst arc 2.19 ps from the routed database | scripts/check_views.py, runs/r17 |
 
 ## Status
 
-Not signed off. Closed: specification, reference model, protocol models, RTL with the reset-order guard, testbench
-with coverage and mutants, approved cell list with its report, constraints for func and shift, floorplan with the
-frozen outline, pins, M7 reservation, scan chains, placement, the clock tree's checks, timing at both corners in both
-modes, slew and capacitance, GDS, LVS, DRC, IR drop, the hand-off views and their check, and CI from an empty build
-folder (7 min 52 s at commit ca05569, all eight steps passing).
+Closed on r17's database (SIGNOFF PASS when judged with the current pending list), release run still to come.
+Closed: specification, reference model, protocol models, RTL with the reset-order guard, testbench with coverage and
+mutants, approved cell list with its report, constraints for func and shift, floorplan with the frozen outline,
+pins, M7 reservation, scan chains, placement, the clock tree's checks, timing at both corners in both modes, slew and
+capacitance, detailed routing, GDS, LVS, DRC, IR drop, the hand-off views and their check, and CI from an empty build
+folder (7 min 52 s at commit ca05569, all eight steps passing; the bad inputs have since gained the grid hook's case,
+36 s).
 
-r16 replaced the post-route patch of threshold swaps with a stage that buffers what the router's database misses and
-routes its changes with the detailed router over the whole database (flow/scripts/eco_route.tcl). On r16's database
-it moved two far registers to a nearer leaf of matching arrival, made 12 threshold swaps, added 1 slew and 1 hold
-buffer, and routed 28 nets, which took hold from -5.5 to +2.5 ps and the slew misses from 11 to none. Global route
-now keeps 15 ps of hold and made 4,743 hold buffers before routing, against 9,297 in r15.
+r17 is the first full run with the grid's stacks kept out of the band-facing ends of the SRAM pin edges
+(flow/floorplan/m7_reserve.tcl, commits b5f9fdc and ca05569, design review PG-1 to PG-6). Its main routing ended with
+no violation (r16: 12), and the post-route stage moved one far register to a nearer leaf, made 4 slew threshold
+swaps and 1 slew buffer, and routed its 4 nets with none left (r16: 5). The VSS drop rose from 0.73% to 1.00% at
+the corner of bank 6 where stacks were left out (an estimate).
 
-Open: the routing check's 5 spacing violations and global route's overflow, both at the band-facing corners of the
-SRAM pin edges, with their rows in signoff/pending. The violations lie between signal wires and the grid's via
-stacks under a VSS strap on M9 that runs over the pin edges of banks 6 and 14, 0.35 um from the pins, and against
-the SRAM's own supply stacks just inside bank 14's edge. On r16's database, a trial without both kinds of stack at
-the pin-edge corners routed the 4 nets again with no violation (runs/r16). From commit b5f9fdc on, the grid script
-leaves those stacks out at the band-facing end of each SRAM pin edge (flow/floorplan/m7_reserve.tcl, reviewed as
-design review PG-1 to PG-6). No full run has used it; sign-off's IR script on a copy of r16's final database without
-such stacks gave the same worst drop (an estimate). The release run from a clean checkout is still to
-come.
+Open: global route's overflow, 77 gcell edges at the band-facing corners of the SRAM pin edges, the project's own
+row in signoff/pending after four attempts (runs/r07, r11, r13); detailed routing clears it. The release run from a
+clean checkout of commit 9b864ce, and the README's section Release 1.0 from it.
 
 Known weaknesses:
 
@@ -82,22 +79,25 @@ Known weaknesses:
   early drop of the MODE handshake request (it only shortens wait states that the interface leaves free).
 - A core reset shorter than one pclk cycle, landing in the last two pclk cycles of a core register read, can reload
   the read word while the APB side samples it (Grimma-TLU specification, Known limitation). No test covers it.
-- The free-running tree's leaves are not balanced to one another. One level-2 net reaches eight leaf buffers 57 to
-  82 um away, whose registers are clocked about 90 ps after the other leaves' at SS (design review PS-2). The tree
-  builder's -balance_levels left the tree unchanged and -distance_between_buffers 30 widened the flops' arrival
-  spread (runs/r16). The port registers on those leaves stay within their 62.5 ps limit by 4 ps at FF.
-- The SRAM clocks are aimed 45 ps ahead of their bank's address register; r16's tree put the SRAM clock pins between
-  266.4 and 338.1 ps at SS. Their taps on the free-running tree add load after the gate balancing, which can move the
-  registers below by several ps (review finding CR-3), and the balancing can leave branches about 25 ps apart where
-  12 ps is intended (CR-4).
-- setup's worst path at SS runs from the replay loop (u_scheduler.remaining) into a conflict lane's clock gate enable,
-  with 18.3 ps to spare in r16; the gates take their clock about 34 ps ahead of their registers.
+- The free-running tree's leaves are not balanced to one another. In r16 one level-2 net reached eight leaf buffers
+  57 to 82 um away, whose registers were clocked about 90 ps after the other leaves' at SS (design review PS-2). The
+  tree builder's -balance_levels left the tree unchanged and -distance_between_buffers 30 widened the flops' arrival
+  spread (runs/r16). In r16 the port registers on those leaves stayed within their 62.5 ps limit by 4 ps at FF; in
+  r17, on a different placement and tree, no port register is more than 43.7 ps from the mean (not re-measured per
+  leaf).
+- The SRAM clocks are aimed 45 ps ahead of their bank's address register; r17's tree put the SRAM clock pins between
+  274.9 and 319.8 ps at SS (r16: 266.4 to 338.1 ps). Their taps on the free-running tree add load after the gate
+  balancing, which can move the registers below by several ps (review finding CR-3), and the balancing can leave
+  branches about 25 ps apart where 12 ps is intended (CR-4).
+- setup's worst path at SS runs into a clock gate's enable: from the req_valid input into a queue entry's gate with
+  34.8 ps to spare in r17, and in r16 from the replay loop (u_scheduler.remaining) into a conflict lane's gate with
+  18.3 ps; the gates take their clock about 34 ps ahead of their registers.
 - Global route's hold repair stalls on a few scan inputs of synchroniser first stages and keeps adding buffers while
   its total slack barely moves: in r15 most of its 7,268 buffers came after the total had fallen from -5,112 to
   -783 ps (runs/r15). The post-route stage repairs what is left on the extraction.
 - The post-route stage judges its repairs on the router's extraction, which still holds the old wires of the nets it
-  changes, and nothing repairs after its own final extraction (design review PS-5). In r16 that extraction met setup
-  and hold, and sign-off agreed within 0.6 ps.
+  changes, and nothing repairs after its own final extraction (design review PS-5). In r16 and r17 that extraction
+  met setup and hold, and sign-off agreed within 0.6 and 0.7 ps.
 - Threshold swaps cannot run in global route's repair: the resizer's hold repair after them stopped with EST-0104
   (inconsistent parasitics state) in three trials (runs/r14). After replace_cell, report_worst_slack gave a stale
   -870.6 ps until the delays were invalidated; eco_vt_swap.tcl invalidates them after each pass.
@@ -105,15 +105,15 @@ Known weaknesses:
   the port budgets let an input change at the mean clock arrival and the registers behind it are clocked up to 25 ps
   later with 5% late derate. The scan chains are stitched by branch before the tree, not by leaf after it.
 - Global route ends with overflow at the band-facing pin-edge corners of banks 5, 6, 13 and 14 (89 edges in r13 and
-  r14, 95 in r15, 94 in r16), after four different attempts; detailed routing and the post-route stage clear all but
-  5 violations, at the pin edges of banks 6 and 14 in r16.
+  r14, 95 in r15, 94 in r16, 77 in r17), after four different attempts; detailed routing clears it (r17: no
+  violation after iteration 21).
 - The resizer's printed count of hold buffers can differ from the cells it leaves: 45 printed at r16's global route,
-  where the database gained 2,779, and 187 against 1,730 on r08's database (runs/r12). The project counts hold
-  buffers from the database.
+  where the database gained 2,779 (r17: 65 printed, 2,568 gained), and 187 against 1,730 on r08's database
+  (runs/r12). The project counts hold buffers from the database.
 - No placement check looks at the grid's pin strips (design review PG-1). The hook's stop on a rail that meets no
   strap of its net fires on a planted rail piece in `make bad-inputs` (tests/cases/grid_rail_without_strap.tcl).
 - The boundary timing model's clock-to-output arcs leave out the wire between an output's driver and its pin. With
-  the output buffers at their pins (commit b7e3e99) the arcs agree within 1.7 ps (r16); a buffer moved away from its
+  the output buffers at their pins (commit b7e3e99) the arcs agree within 2.19 ps (r17); a buffer moved away from its
   pin would bring the error back.
 
 ## Use
