@@ -119,7 +119,9 @@ documents), on r17's unchanged build, from 06:48 to 07:15 UTC::
     SIGNOFF PASS grimma_tlu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every figure equals the run's own sign-off (setup_slack_ns 0.034827, hold_slack_ns 0.005084, power_mw 56.738).
-This is a second judgement of r17's database, not a run from an empty build folder: the release run is that.
+With ``--release`` added (release bars, nothing may be open; ``--out build/signoff_r17_release``, 10 threads, 07:20 to
+07:46 UTC) the same build gave the same line, SIGNOFF PASS with 29 passed. Both are judgements of r17's database,
+not runs from an empty build folder: the release run is that.
 
 Findings
 --------
