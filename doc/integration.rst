@@ -289,6 +289,9 @@ do not rest on it. The SRAM clock pins' loads, part of the ``clk`` tree's arriva
 Known limitations
 =================
 
+- Release 1.0 (commit 9b864ce) is not signed off: its release run r18 missed the slew limit at SS on 3 pins of one
+  scan net inside the block, and passed every other check. The figures here are r17's, the full run before it, which
+  passed; r18's port figures differ from them by at most 1.7 ps in the clocks check (runs/r18).
 - The views come from r17's database. Its own sign-off failed only on a pending row that no longer applied, and
   judged again with that row removed it gave SIGNOFF PASS. The release run from a clean checkout, whose database the
   released views will come from, is still to come.

@@ -222,3 +222,14 @@ Runs
      - 62,531 standard cells after global route (4,413 hold buffers); stage: 1 cell added, 4 swapped, 1 register
        moved to another leaf
      - r17_make_signoff.rst
+   * - release run of release 1.0: make signoff from a clean checkout of commit 9b864ce (--record)
+     - GDS and full sign-off, one command (2 h 33 min): SIGNOFF FAIL, electrical (3 slew pins at SS on one scan
+       net); views check 26 of 26
+     - +26.7 on the router's database, +26.7 after the stage; +25.8 (signoff)
+     - 0
+     - +4.6 on the router's database, +1.3 after the stage; +1.3 (signoff)
+     - 77 after ten iterations
+     - 0 router violations after iteration 13, 0 after the stage; sign-off: routing passes, no DRC marker beyond a
+       stock block's, LVS clean
+     - 62,538 standard cells after global route (4,420 hold buffers), 62,539 final
+     - r18_release_1_0.rst

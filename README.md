@@ -1,5 +1,8 @@
 # Grimma-TLU
 
+Not signed off. Release 1.0 (commit 9b864ce) failed its release run r18 on slew at SS, 3 pins on one scan net,
+with every other check passing; the full run before it, r17, passed (see Release 1.0 below).
+
 Grimma-TLU is a 32-lane table-lookup gather unit for a camera SoC's vision DSP. Each gather carries 32 indices of
 13 bits, and the unit returns 32 entries of 16 bits from tables held in sixteen 256x32 SRAM banks, stored once or in
 4 or 16 copies. A conflict detector and a one-cycle replay loop serve every lane that shares a bank word by broadcast
@@ -8,15 +11,50 @@ It is one flat hard macro on ASAP7 at 800 MHz, built with a yield-approved subse
 
 ![r17 routed layout: cells, the sixteen SRAM banks and the M6 and M7 wiring](runs/layout.png)
 
+## Release 1.0
+
+Release 1.0 is commit 9b864ce, and it is not signed off. Its release run r18 (runs/r18_release_1_0.rst), ``make
+signoff FLOW_CORES=12 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` from a clean checkout of that commit with an empty
+build folder (06:54 to 09:27 UTC on 2026-12-23), gave:
+
+    SIGNOFF FAIL grimma_tlu (not signed off): 27 passed; failed: electrical
+
+Three pins on one scan net miss the 0.32 ns slew limit at SS (worst hold20595/A, 0.3714 ns), in both modes. Every
+other check passed, and so did the project's own checks (floorplan 11 of 11, M7, scan shift through all 8 chains,
+the four-state reset check, no banned cell on any netlist, views check 26 of 26). The run did not repeat r17: from
+the same placement and tree, global route ended slightly differently, the router's database had 39 slew misses
+(r17: 6), and the post-route stage, which does not repair again after its own final extraction, left 3.
+
+| target | limit | r18 (release run) |
+|---|---|---|
+| core clock at SS | 1.25 ns, 35 ps setup uncertainty | +25.8 ps |
+| hold at SS and FF | 8 ps uncertainty | +1.3 ps at FF, +26.8 ps at SS |
+| slew at every corner | 0.32 ns | misses: 3 pins at SS, 0.3714 ns worst; TT and FF pass |
+| capacitance | Liberty and SDC limits | passes, 19.92 fF against 23.04 fF |
+| port register skew | 62.5 ps from the mean | passes: 42.4 ps at SS, 39.6 ps at FF; clock pin slew 47.1 ps at TT |
+| detailed routing | no violation | 0 after the main routing and after the post-route stage |
+| global route overflow | none | 77 gcell edges (open, the project's own row) |
+| DRC, LVS | no class beyond a stock block's, clean | pass, pass |
+| static IR drop | 3% a rail | VDD 1.17%, VSS 1.01% (estimates) |
+| power at TT, workload | (none) | 56.74 mW (estimate) |
+| banned cells, SLVT share | 0 on every netlist, at most 25% | 0 on all seven netlists; SLVT 20.8% at synthesis to 16.0% final |
+| peak lookup rate, latency | at least 25.6 G lookups/s, at most 10 cycles | 25.6, 8 (bench) |
+| coverage, mutants | 90% each; 26 of 30, 14 of 20 | 99.5% and 99.4%; 29 of 30, 19 of 20 |
+| hand-off views | arcs within 5 ps | 26 of 26, worst 2.23 ps |
+
+Open in release 1.0: the slew miss above; global route's overflow; and the run-to-run differences from global route
+on. The next step is a post-route stage that judges its own extraction and repairs again until slew, capacitance and
+hold are met, then a new release run.
+
 ## Targets and results
 
-Closed on r17's database, with the release run still to come. The figures below come from r17
+The table below is r17's, the full run that passed before the release run. The figures below come from r17
 (runs/r17_make_signoff.rst), ``make signoff`` with --record from an empty build folder in a clean checkout of commit
 6b381d5. Its own sign-off gave SIGNOFF FAIL with 27 checks passed and one failure: the routing check's pending row,
 under which nothing failed any more (0 router violations). With that row removed (commit 9b864ce), `signoff run` on
 r17's unchanged build gave SIGNOFF PASS, 29 passed, with every figure unchanged. That is a second judgement of the
-same database, not a run from an empty build folder: the release run from a clean checkout of commit 9b864ce is that,
-and its record and the section Release 1.0 are still to come. Global route's overflow (77 edges) stays open in
+same database, not a run from an empty build folder; the release run from a clean checkout of commit 9b864ce (r18,
+above) missed slew on one net. Global route's overflow (77 edges) stays open in
 signoff/pending as the project's own row, after four attempts; detailed routing clears it.
 
 The RTL was frozen at commit f0af422 and changed since only to guard the order of the two resets (commits 9018083 and
@@ -54,11 +92,11 @@ through a bank is an estimate.
 
 ## Status
 
-Closed on r17's database (SIGNOFF PASS when judged with the current pending list), release run still to come.
+Not signed off: the release run r18 failed electrical on 3 slew pins at SS; r17, the run before it, passed.
 Closed: specification, reference model, protocol models, RTL with the reset-order guard, testbench with coverage and
 mutants, approved cell list with its report, constraints for func and shift, floorplan with the frozen outline,
-pins, M7 reservation, scan chains, placement, the clock tree's checks, timing at both corners in both modes, slew and
-capacitance, detailed routing, GDS, LVS, DRC, IR drop, the hand-off views and their check, and CI from an empty build
+pins, M7 reservation, scan chains, placement, the clock tree's checks, timing at both corners in both modes, capacitance, slew
+in r17 (not in the release run r18), detailed routing, GDS, LVS, DRC, IR drop, the hand-off views and their check, and CI from an empty build
 folder (7 min 52 s at commit ca05569, all eight steps passing; the bad inputs have since gained the grid hook's case,
 36 s).
 
@@ -69,8 +107,8 @@ swaps and 1 slew buffer, and routed its 4 nets with none left (r16: 5). The VSS 
 the corner of bank 6 where stacks were left out (an estimate).
 
 Open: global route's overflow, 77 gcell edges at the band-facing corners of the SRAM pin edges, the project's own
-row in signoff/pending after four attempts (runs/r07, r11, r13); detailed routing clears it. The release run from a
-clean checkout of commit 9b864ce, and the README's section Release 1.0 from it.
+row in signoff/pending after four attempts (runs/r07, r11, r13); detailed routing clears it. Slew at SS on one scan
+net in the release run (r18), with its row in signoff/pending, and the run-to-run differences that let it through.
 
 Known weaknesses:
 
@@ -96,7 +134,8 @@ Known weaknesses:
   its total slack barely moves: in r15 most of its 7,268 buffers came after the total had fallen from -5,112 to
   -783 ps (runs/r15). The post-route stage repairs what is left on the extraction.
 - The post-route stage judges its repairs on the router's extraction, which still holds the old wires of the nets it
-  changes, and nothing repairs after its own final extraction (design review PS-5). In r16 and r17 that extraction
+  changes, and nothing repairs after its own final extraction (design review PS-5). In the release run r18 this left
+  3 slew pins at SS on one scan net, and sign-off failed. In r16 and r17 that extraction
   met setup and hold, and sign-off agreed within 0.6 and 0.7 ps.
 - Threshold swaps cannot run in global route's repair: the resizer's hold repair after them stopped with EST-0104
   (inconsistent parasitics state) in three trials (runs/r14). After replace_cell, report_worst_slack gave a stale
@@ -107,6 +146,10 @@ Known weaknesses:
 - Global route ends with overflow at the band-facing pin-edge corners of banks 5, 6, 13 and 14 (89 edges in r13 and
   r14, 95 in r15, 94 in r16, 77 in r17), after four different attempts; detailed routing clears it (r17: no
   violation after iteration 21).
+- Two runs of the same flow inputs at 12 threads are not alike. r17 and r18 had the same cells, connections and
+  locations through the tree, and global route then ended with 735,769 and 735,774 vias and 4,413 and 4,420 hold
+  buffers; r18's router database had 39 slew misses against r17's 6 (runs/r18). The cause inside global route is not
+  traced.
 - The resizer's printed count of hold buffers can differ from the cells it leaves: 45 printed at r16's global route,
   where the database gained 2,779 (r17: 65 printed, 2,568 gained), and 187 against 1,730 on r08's database
   (runs/r12). The project counts hold buffers from the database.
