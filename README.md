@@ -92,13 +92,13 @@ through a bank is an estimate.
 
 ## Status
 
-Not signed off: the release run r18 failed electrical on 3 slew pins at SS; r17, the run before it, passed.
-Closed: specification, reference model, protocol models, RTL with the reset-order guard, testbench with coverage and
+Not signed off: the release run r18 failed electrical on 3 slew pins at SS; r17, the run before it, passed. Closed:
+specification, reference model, protocol models, RTL with the reset-order guard, testbench with coverage and
 mutants, approved cell list with its report, constraints for func and shift, floorplan with the frozen outline,
-pins, M7 reservation, scan chains, placement, the clock tree's checks, timing at both corners in both modes, capacitance, slew
-in r17 (not in the release run r18), detailed routing, GDS, LVS, DRC, IR drop, the hand-off views and their check, and CI from an empty build
-folder (7 min 52 s at commit ca05569, all eight steps passing; the bad inputs have since gained the grid hook's case,
-36 s).
+pins, M7 reservation, scan chains, placement, the clock tree's checks, timing at both corners in both modes,
+capacitance, slew in r17 (not in the release run r18), detailed routing, GDS, LVS, DRC, IR drop, the hand-off views
+and their check, and CI from an empty build folder (7 min 52 s at commit ca05569, all eight steps passing; the bad
+inputs have since gained the grid hook's case, 36 s).
 
 r17 is the first full run with the grid's stacks kept out of the band-facing ends of the SRAM pin edges
 (flow/floorplan/m7_reserve.tcl, commits b5f9fdc and ca05569, design review PG-1 to PG-6). Its main routing ended with
