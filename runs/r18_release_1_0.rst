@@ -51,6 +51,23 @@ routing of the changed nets left 3 on its own extraction; the stage does not rep
 (the known weakness of design review PS-5). The flow's results are not reproducible run to run at a fixed thread
 count from global route on, so a passing run (r17) does not guarantee the next.
 
+Trial: a second round of the stage on r18's database
+-----------------------------------------------------
+
+The stage's edit phase ran once more on its own output (5_5_patched.odb) with its final extraction
+(eco_patch_after.spef), 12 threads, from 09:28 to 09:32 UTC, and was stopped once its detailed routing began. On
+the true parasitics its repairs did not reach the net::
+
+    eco: before slew violations 3, capacitance violations 0
+    eco: 0 slew threshold swaps
+    [INFO RSZ-0034] Found 1 slew violations.
+    eco: after repair_design slew violations 3, capacitance violations 0
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+
+repair_design finds one violating net and leaves its 3 pins over the limit, so repeating the stage alone would not
+have closed the release; the net's driver, a scan flop's QN that feeds a hold buffer and the next flop's scan input,
+needs a look of its own (its wire, and the hold buffer that the repair put on it).
+
 Targets against measured results (r18)
 --------------------------------------
 
@@ -131,7 +148,8 @@ r17's, the run that passed.
 Open
 ----
 
-- Slew at SS on one scan net (3 pins): the release is not signed off. The fix is for the post-route stage to judge
-  its own extraction and repair again until slew, capacitance and hold are met, and then a new release run.
+- Slew at SS on one scan net (3 pins): the release is not signed off. A second round of the stage's repairs on the
+  true parasitics did not mend the net (trial above); its cause on that net is still to be found, and then a new
+  release run.
 - Global route's overflow, 77 gcell edges, the project's own row in signoff/pending.
 - Run-to-run differences from global route on at a fixed thread count.

@@ -43,8 +43,8 @@ the same placement and tree, global route ended slightly differently, the router
 | hand-off views | arcs within 5 ps | 26 of 26, worst 2.23 ps |
 
 Open in release 1.0: the slew miss above; global route's overflow; and the run-to-run differences from global route
-on. The next step is a post-route stage that judges its own extraction and repairs again until slew, capacitance and
-hold are met, then a new release run.
+on. A second round of the post-route stage's repairs on r18's final extraction left the same 3 pins (runs/r18), so
+the net's cause is still to be found before a new release run.
 
 ## Targets and results
 
