@@ -248,8 +248,13 @@ covers it. Bench runs are named by their ``+test`` value.
      - The stage's repairs are judged on the router's extraction, which still holds the wires of the nets it changes,
        and nothing repairs after its own final extraction.
      - medium
-     - None in this run. The final extraction's timing is reported, and sign-off judges the result.
-     - the stage's after-extraction report and sign-off's slack check on each full run
+     - The stage's extraction of its own output now writes its slew and capacitance violation counts and worst hold
+       slack, and when any is off the edit phase runs once more on that output and extraction
+       (flow/scripts/eco_again.py). Drivers of nets that repair_design leaves over a limit step up in drive strength
+       in each round, since repair_design resizes no driver on extracted wires (r18's scan net, found and left in
+       both rounds). Nothing repairs after the second round's extraction; sign-off judges it.
+     - the stage's logs and sign-off's electrical and slack checks on the next full run; make bad-inputs for an
+       unreadable status line
    * - PS-6
      - Global route's hold margin went from 20 to 15 ps in the same change as the new stage, so a failing run cannot
        tell the two apart.

@@ -234,3 +234,115 @@ proc eco_report {when {prefix eco}} {
   puts "$prefix: $when slew violations [sta::max_slew_violation_count], capacitance violations\
     [sta::max_capacitance_violation_count]"
 }
+
+# Pins of a net with their slew limit and slew (ps), worst over the corners, read from report_check_types. A net
+# whose table can't be read stops the stage.
+proc eco_net_slews {net_name} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -net $net_name -max_count 100000
+  set text [sta::redirect_string_end]
+  set rows {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> pin limit slew]} {
+      lappend rows [list $pin $limit $slew]
+    }
+  }
+  if {$rows eq ""} {
+    error "eco: no slew check read for net $net_name"
+  }
+  return $rows
+}
+
+# Largest ratio of a net's slew to its limit less margin (percent), over its pins: 1 or less meets the margin
+proc eco_net_slew_ratio {net_name margin} {
+  set worst 0
+  foreach row [eco_net_slews $net_name] {
+    lassign $row pin limit slew
+    if {$limit > 0} {
+      set worst [expr {max($worst, $slew / ($limit * (1.0 - $margin / 100.0)))}]
+    }
+  }
+  return $worst
+}
+
+# Stronger cells of a master's family and threshold flavour (SDFHx1_ASAP7_75t_SL: SDFHx2, SDFHx3, SDFHx4 in SL), in
+# order of drive, that the library has and the don't-use list (DONT_USE_CELLS) leaves free. Fractional drives
+# (x1p5, xp33) have no family here.
+proc eco_drive_steps {master} {
+  if {![regexp {^(.+?x)([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> head strength suffix tail]} {
+    return {}
+  }
+  set patterns {}
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set patterns $::env(DONT_USE_CELLS)
+  }
+  set steps {}
+  foreach cell [get_lib_cells -quiet */${head}*${suffix}${tail}] {
+    set name [get_name $cell]
+    if {![regexp "^[string map {. \\.} $head](\[0-9\]+)$suffix$tail\$" $name -> drive] || $drive <= $strength} {
+      continue
+    }
+    set banned 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set banned 1
+      }
+    }
+    if {!$banned} {
+      lappend steps [list $drive $name]
+    }
+  }
+  set names {}
+  foreach step [lsort -integer -index 0 -unique $steps] {
+    lappend names [lindex $step 1]
+  }
+  return $names
+}
+
+# Nets still over a slew or capacitance limit once repair_design has run: their drivers step up in drive strength
+# (eco_drive_steps) until every pin of the net is margin percent (ECO_UPSIZE_MARGIN) under its slew limit, or the
+# family ends. On the extraction's wires, repair_design resizes no driver (it does so on placement estimates only)
+# and buffers by the pins' Steiner distance, not by the routed wire: on r18 it found a scan flop's QN net, 3 pins
+# at up to 0.3714 ns, and left it. The net's wires are routed again with the resized driver, so the margin covers a
+# route that differs from the one measured. Hold is left to the repair that follows. Returns the lines printed for
+# the log, one a net.
+proc eco_upsize_slew_drivers {margin} {
+  set drivers [dict create]
+  foreach name [eco_vt_limit_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "eco: slew violator '$name' is not a pin"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $net]
+    }
+  }
+  set lines {}
+  dict for {inst net} $drivers {
+    set first [get_property [get_cells $inst] ref_name]
+    set before [eco_net_slew_ratio $net $margin]
+    if {[eco_vt_is_clock_cell $inst]} {
+      lappend lines [format "eco: %s drives %s, %.3f of its slew limit less %s%%, and stays, a clock cell" $inst \
+        $net $before $margin]
+      continue
+    }
+    set ratio $before
+    foreach step [eco_drive_steps $first] {
+      if {$ratio <= 1.0} {
+        break
+      }
+      replace_cell $inst $step
+      set ratio [eco_net_slew_ratio $net $margin]
+    }
+    set last [get_property [get_cells $inst] ref_name]
+    set outcome [expr {$ratio <= 1.0 ? "meets it" : "is still over it, at the family's strongest free cell"}]
+    lappend lines [format "eco: %s drives %s, %s to %s, %.3f to %.3f of its slew limit less %s%%: %s" $inst $net \
+      $first $last $before $ratio $margin $outcome]
+  }
+  eco_vt_retime
+  return $lines
+}
