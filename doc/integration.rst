@@ -66,43 +66,18 @@ Clocks and resets
    * - ``scan_en``
      - 0 in ``func``. In ``shift`` it is 1, and both clock pins take one 100 MHz clock.
 
-The crossings between the two clocks need ``clk`` to make at least one rising edge between any two rising edges of
-``pclk``. This holds in ``func`` and in ``shift``. The SoC must not stop ``clk``, or run it slower than ``pclk``, while
-``pclk`` runs and either reset or an APB access can happen, because a new request can then meet an old acknowledge and
-the core can copy MODE while it changes.
+``clk`` must run at least twice as fast as ``pclk`` while ``pclk`` runs and either reset or an APB access can happen,
+which holds in ``func`` (Grimma-TLU specification, Clocking and reset). In ``shift`` the handshakes do not run.
 
-Each reset pin must be held low for at least three cycles of its own clock with that clock running, and at power-up
-both pins must be low together. The core stays in reset until the APB side has been through its own reset, so the
+Each reset pin must be held low for at least the time given in the Grimma-TLU interface, Resets, and at power-up both
+pins must be low together. The core stays in reset until the APB side has been through its own reset, so the
 two pins can be released in either order. After any reset ``req_ready`` and ``fill_tready`` stay low
 until the core has fetched its mode over APB, so the APB side must be out of reset with ``pclk`` running before the
 block takes traffic.
 
-Either reset may be asserted alone in mid-traffic. The edges at the ports are in the Grimma-TLU interface, Resets.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 42 42
-
-   * -
-     - ``rst_n`` alone
-     - ``presetn`` alone
-   * - lost
-     - gathers in flight (no response), accepted fill beats that FILL_COUNT has not counted (they may be written in
-       part)
-     - an open APB access, transfer or core register read
-   * - cleared
-     - the counters and STATUS
-     - MODE and FILL_BASE, to 0
-   * - kept
-     - SRAM contents, MODE and FILL_BASE
-     - the applied mode, the counters, traffic on ``req_`` and ``fill_``
-   * - afterwards
-     - the core fetches MODE and FILL_BASE over APB, then opens ``req_ready`` and ``fill_tready``
-     - MODE 0 and FILL_BASE 0 reach the core as a normal mode change
-
-The DMA must be stopped before a core reset and must send a cut packet again afterwards. We ask the SoC to hold
-``rst_n`` low for at least two ``pclk`` cycles (20 ns at 100 MHz). A shorter core reset in the last two ``pclk``
-cycles of a core register read can end that read with mixed data (Grimma-TLU specification, Known limitation).
+Either reset may be asserted alone in mid-traffic. What each loses, clears and keeps, and the edges at the ports,
+are in the Grimma-TLU interface, Resets. The DMA must be stopped before a core reset and must send a cut packet again
+afterwards.
 
 Boundary timing
 ===============

@@ -166,8 +166,8 @@ straight from a flop and does not depend on ``req_valid``. While it is 0 the req
 request, and nothing is taken. ``req_ready`` is loaded at each edge with 1 when all of these hold after that edge:
 
 - the queue holds fewer than four gathers
-- the core is out of reset and has an applied mode with no change waiting (STATUS.READY is 1)
-- no buffered fill beat has set the 64-cycle hold (Fill stream)
+- the core is out of reset and STATUS.READY was 1 before that edge
+- no buffered fill beat had set the 64-cycle hold before that edge (Fill stream)
 - no buffered fill beat carries ``fill_tlast``, counting a beat accepted at that edge (Fill stream, Packet end)
 
 Behind the queue the map register and the schedule stage each hold one more gather, so up to six accepted gathers
@@ -193,9 +193,9 @@ Fill stream
 
 A beat is accepted at a rising ``clk`` edge at which ``fill_tvalid`` and ``fill_tready`` are 1. The stream has no
 ``tkeep`` or ``tstrb``, and each beat carries 8 entries. The unit buffers two beats. ``fill_tready`` comes from a flop
-that is loaded with 1 when a buffer slot will be free after the edge, the core is out of reset and STATUS.READY is 1.
-While the banks have free issue cycles, the port takes one beat a cycle in 1-copy and 4-copy mode and one beat every
-four cycles in 16-copy mode.
+that is loaded with 1 when a buffer slot will be free after the edge, the core is out of reset and STATUS.READY was 1
+before the edge. While the banks have free issue cycles, the port takes one beat a cycle in 1-copy and 4-copy mode and
+one beat every four cycles in 16-copy mode.
 
 Beats are written in the order they are accepted. The first beat after the position restarts goes to entries FILL_BASE
 to FILL_BASE+7, modulo the table size of the applied mode, and each further beat to the next 8 entries, wrapping at the
@@ -206,9 +206,11 @@ that edge returns the beat's data.
 
 A beat is written in the first issue cycles in which no gather pass issues, so how long it waits depends on the
 gather traffic. A beat accepted at edge a whose last write has not issued by edge a+64 closes the request port. The
-hold is set at edge a+64 and ``req_ready`` is 0 from edge a+65, so a gather can still be accepted at that edge. The
-queue and pipeline then drain and the writes issue. The hold clears at the edge of the beat's last write, and
-``req_ready`` can return one edge later, unless the next buffered beat has also waited 64 cycles.
+hold is set at edge a+64 and ``req_ready`` is loaded with 0 at edge a+65, so a gather can still be accepted at a+65.
+The queue and pipeline then drain and the writes issue. The hold clears at the edge W of the beat's last write, and
+``req_ready`` can be loaded with 1 again at W+1, unless the next buffered beat has also waited 64 cycles. For example,
+in 1-copy mode with conflict-free gathers at one per cycle, the last gather is accepted at a+65 and issues at a+68,
+the write issues at W = a+69, and ``req_ready`` is sampled 0 at a+66 to a+70 and 1 again from a+71.
 
 Packet end
 ----------
@@ -336,12 +338,13 @@ Registers
      - GATHER_COUNT
      - RO
      - ``clk``
-     - responses sent, counted in the cycle ``rsp_valid`` is 1
+     - responses sent, counted at the edge that samples ``rsp_valid`` at 1
    * - 0x010
      - REPLAY_COUNT
      - RO
      - ``clk``
-     - passes beyond the first of each gather, counted as they issue
+     - passes beyond the first of each gather, counted at the edge after each issues (a+5 for the second pass of a
+       gather accepted at a with no backlog)
    * - 0x014
      - FILL_COUNT
      - RO
@@ -381,22 +384,25 @@ Mode changes
 ============
 
 The core copies MODE and FILL_BASE at the first edge at which it sees a transfer, acknowledges, sets CHANGE_PENDING and
-clears READY. ``req_ready`` and ``fill_tready`` fall one edge later, so a gather or beat can still be accepted at that
-edge. Gathers already accepted respond in the old mode, and beats already accepted are written in the old layout from
-the old position. When the queue, pipeline and fill buffer are empty and ``req_ready`` and ``fill_tready`` are both 0,
-the core applies its copy at one edge, and never earlier than two edges after the copy. Note that the ports then
-reopen one edge later than the drain alone would allow, because the apply decision reads only registered state.
+clears READY. ``req_ready`` and ``fill_tready`` are loaded with 0 at the next edge, so a gather or beat can still be
+accepted at that edge. Gathers already accepted respond in the old mode, and beats already accepted are written in the
+old layout from the old position. When the queue, pipeline and fill buffer are empty and ``req_ready`` and
+``fill_tready`` are both 0, the core applies its copy at one edge, and never earlier than two edges after the copy.
 STATUS.COPIES takes the new code, CHANGE_PENDING clears, READY sets, the fill position restarts at the new FILL_BASE at
 the next edge, and ``req_ready`` and ``fill_tready`` follow their normal rules again from that edge. A fill packet cut
-by the change goes on at the new FILL_BASE. Each gather therefore uses the mode applied at the edge it was accepted,
-and no gather or beat is inside while the mode changes.
+by the change goes on at the new FILL_BASE. Each gather therefore uses the mode applied at the edge it was accepted, and
+no gather or beat is inside while the mode changes. For example, if a busy unit drains after the copy and its last
+response is sampled at edge r, the core applies at r+1, STATUS.READY is 1 after r+1, and ``req_ready`` and
+``fill_tready`` are sampled 1 again from r+3.
 
 Resets
 ======
 
-The core reset is ``rst_n`` and the APB reset is ``presetn``. Each pin is held low for at least three cycles of its
-clock with that clock running. In the table, edge 1 is the first rising edge of the domain's clock that samples the pin
-at its new level. A pin that changes close to an edge may be seen one edge later.
+The core reset is ``rst_n`` and the APB reset is ``presetn``. ``rst_n`` is held low for at least three ``clk`` cycles,
+and for at least two ``pclk`` cycles whenever a core register read can be open (the Grimma-TLU specification, Known
+limitation). ``presetn`` is held low for at least three ``pclk`` cycles. Each pin is held low with its own clock
+running. In the table, edge 1 is the first rising edge of the domain's clock that samples the pin at its new level. A
+pin that changes close to an edge may be seen one edge later.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +434,8 @@ at its new level. A pin that changes close to an edge may be seen one edge later
      - APB reset alone
    * - lost
      - gathers in flight (no response), accepted beats not yet counted (they may be written in part)
-     - an open APB access, the open transfer or core register read
+     - an open APB access, the open transfer or core register read. An access that the master holds across the reset
+       is served after it, like one that starts then.
    * - cleared
      - GATHER_COUNT, REPLAY_COUNT, FILL_COUNT, STATUS to READY 0, IDLE 1, COPIES 0
      - MODE and FILL_BASE to 0
@@ -440,9 +447,12 @@ at its new level. A pin that changes close to an edge may be seen one edge later
        applies it
      - the APB side sends MODE 0 and FILL_BASE 0 as a transfer, applied as a normal mode change
 
-A core reset shorter than about one ``pclk`` cycle may not be seen by the APB side at all. An APB reset alone never
-resets the core, but a core reset that would end while ``presetn`` is low or while the APB side is in reset lasts
-until the APB reset has ended. The core therefore never leaves reset before the APB side has been through its reset.
+A core reset shorter than about one ``pclk`` cycle may not be seen by the APB side at all. Likewise a release of
+``rst_n`` that lasts only a few ``clk`` edges before the pin falls again may or may not reach the APB side. If it does,
+a core register read can launch and then end with ``apb_pslverr``, and a MODE or FILL_BASE write can wait until the cut
+transfer has closed. An APB reset alone never resets the core, but a core reset that would end while ``presetn`` is low
+or while the APB side is in reset lasts until the APB reset has ended. The core therefore never leaves reset before the
+APB side has been through its reset.
 
 At power-up both pins must be low together, and they can be released in either order and after any number of cycles
 above the minimum. The core runs once ``rst_n`` has risen and the APB side has left its reset, and waits for the
@@ -489,9 +499,6 @@ Where requests meet
      - ends in its first access cycle with ``apb_pslverr`` and read data 0
    * - a core register read open when the core reset asserts
      - ends normally if the core acknowledged first, otherwise with ``apb_pslverr`` and read data 0
-   * - a core register read in whose last two ``pclk`` cycles a core reset shorter than one ``pclk`` cycle falls
-     - may end normally with read data that mixes bits of the value before the reset and after it. This is a known
-       limitation (the Grimma-TLU specification, Known limitation)
    * - a core reset during a mode change
      - the copy is lost, and the fetch after the reset brings the values MODE and FILL_BASE hold then
    * - MODE or FILL_BASE writes while the core is held in reset

@@ -323,8 +323,13 @@ Clocking and reset
 
 The core clock ``clk`` runs at 800 MHz and the APB clock ``pclk`` at 100 MHz, asynchronous to each other. The core tree
 drives about 6,300 flops and the 16 SRAM clock pins. Clock gates (ICG cells behind ``tlu_clock_gate``, test enable on
-``scan_en``) gate the queue entries, the result register and the fill registers. The handshakes need at least one
-``clk`` edge between two ``pclk`` edges (Protocol models), which holds in ``func`` and in ``shift``.
+``scan_en``) gate the queue entries, the result register and the fill registers.
+
+``clk`` must run at least twice as fast as ``pclk`` while ``pclk`` runs and either reset or an APB access can happen,
+which holds in ``func``. In ``shift`` the handshakes do not run. At equal clocks a core reset during a core register
+read can leave a stale acknowledge that the APB side takes as the answer to its next read, which then ends with the
+data of the read that the reset cut. The release after a drop (Registers and clock domains) holds only while three
+``clk`` periods are clearly shorter than two ``pclk`` periods, and it holds at 2:1 and at 800 and 100 MHz.
 
 All flops have a synchronous reset or none, because no ASAP7 scan flop has an asynchronous one. ``rst_n`` and
 ``presetn`` are asynchronous, active-low pins, and each enters its own domain through ``tlu_reset_sync``, two flops
@@ -592,8 +597,9 @@ them outside CI together with the plan variants that must fail. Both sit in ``mo
        both handshakes can return to idle and the core can become ready
      - 1,377,550 states, 17 s on one thread
 
-The handshake model also passes with 1 or 2 ``clk`` edges per ``pclk`` edge, which covers ``shift``. Each counterexample
-below changed the design, and the bench run named beside it holds a case built from its trace.
+The handshake model also passes with 1 or 2 ``clk`` edges per ``pclk`` edge. It leaves out read data, so it does not
+show the wrong read at equal clocks that sets the clock condition in Clocking and reset. Each counterexample below
+changed the design, and the bench run named beside it holds a case built from its trace.
 
 .. list-table::
    :header-rows: 1
@@ -623,7 +629,7 @@ below changed the design, and the bench run named beside it holds a case built f
      - apb_reset, apb
    * - With the core in reset and ``clk`` taking one edge in four ``pclk`` edges, an APB reset cut a request and the
        APB side launched again while the old request was still in the core's synchroniser.
-     - at least one ``clk`` edge between two ``pclk`` edges, stated in the Grimma-TLU integration notes
+     - the clock condition in Clocking and reset
      - none, a condition on the clocks
 
 The RTL's release rule reads only the second synchroniser stage. Two reads of it in a row that come back low mean
@@ -639,12 +645,12 @@ the reset synchronisers are not modelled, so a reset pulse shorter than one edge
 Known limitation
 ================
 
-A core reset shorter than one ``pclk`` cycle that falls in the last two ``pclk`` cycles of a core register read is not
-handled. The APB side can miss so short a reset and keeps its request up. The core clears its acknowledge in reset,
-leaves reset with the request still in its synchroniser, and takes the register again into its read data register
-while the APB side samples that register to end the access. The read can then end normally with data that mixes bits
-of the value before the reset and the value after it. This is not fixed, and no model or bench run covers it. An SoC
-that holds ``rst_n`` low for at least two ``pclk`` cycles keeps clear of it (Grimma-TLU integration notes).
+The read handshake does not handle a core reset shorter than one ``pclk`` cycle in the last two ``pclk`` cycles of a
+core register read, which is why the Grimma-TLU interface, Resets, asks for two ``pclk`` cycles of ``rst_n`` whenever
+such a read can be open. The APB side can miss so short a reset and keep its request up, and the core then leaves
+reset with the request still in its synchroniser and loads its read data register again while the APB side samples
+it. The read can end normally with bits of the value before the reset and of the value after it. No model or bench
+run covers this case.
 
 Verification
 ============

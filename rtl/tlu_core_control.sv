@@ -1,5 +1,5 @@
 // Mode controller on the core clock.
-// A copy of MODE and FILL_BASE taken from the APB side closes the request and fill ports at once and is
+// A copy of MODE and FILL_BASE taken from the APB side closes the request and fill ports from the next edge and is
 // applied only when the queue, the pipeline and the fill buffer are empty. After a core reset the controller
 // asks for the APB registers again and keeps the ports closed until that copy is applied.
 module tlu_core_control (

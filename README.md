@@ -115,8 +115,8 @@ Known weaknesses:
 - Two mutants survive the bench, and no behaviour that the specification fixes can see either one: bank 7's data
   register loading on a cycle it was not read (its value is only used after a read, when it is the same), and an
   early drop of the MODE handshake request (it only shortens wait states that the interface leaves free).
-- A core reset shorter than one pclk cycle, landing in the last two pclk cycles of a core register read, can reload
-  the read word while the APB side samples it (Grimma-TLU specification, Known limitation). No test covers it.
+- A core reset (rst_n) must last two pclk cycles, not only three clk cycles, whenever a core register read can be
+  open (Grimma-TLU interface, Resets, and specification, Known limitation). No test covers a shorter one.
 - The free-running tree's leaves are not balanced to one another. In r16 one level-2 net reached eight leaf buffers
   57 to 82 um away, whose registers were clocked about 90 ps after the other leaves' at SS (design review PS-2). The
   tree builder's -balance_levels left the tree unchanged and -distance_between_buffers 30 widened the flops' arrival
