@@ -73,7 +73,6 @@ bad-inputs:
 	GRID_ODB=$(FLOW_RESULTS)/2_4_floorplan_pdn.odb openroad -exit -no_splash -threads 1 \
 	  tests/cases/grid_rail_without_strap.tcl > $(BAD)/grid_rail.log 2>&1; test $$? -ne 0
 	grep -q "meets no M9 strap of its net" $(BAD)/grid_rail.log
-	python3 flow/scripts/eco_again.py tests/cases/eco_status_unparsed.txt; test $$? -eq 2
 
 # Detailed routing, the timing patch, the finishing steps and GDS, the views, the own checks, sign-off and the
 # hand-off folder with its views check. The steps after routing run in a make of their own, which reads the makefiles

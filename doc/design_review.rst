@@ -4,14 +4,14 @@ Grimma-TLU design review
 
 The plan was reviewed against the requirements before design work began, and a second review of the plan later added
 DR-9 to DR-12. DR-13 came from the four-state reset check on the frozen RTL. CR-1 to CR-4 came from a review of the
-split clock gates and the reset hold, given the requirements, the specification and the two changes. LS-1 to LS-5
-came from a review of a proposed split of the free-running tree's wide leaf nets, given the same documents and the
-change, which led to its withdrawal. PS-1 to PS-8 came from a review of the post-route stage that routes its changes
-with the detailed router over the whole database and moves far registers to a nearer leaf, given the same documents
-and the change. PG-1 to PG-6 came from a review of the grid change that keeps supply stacks out of the SRAM pin-edge
-corners, given the same documents and the change. Each finding
-below has the case that failed, its severity, the fix now in the Grimma-TLU specification, and the test or run that
-covers it. Bench runs are named by their ``+test`` value.
+split clock gates and the reset hold, given the requirements, the specification and the two changes. LS-1 to LS-5 came
+from a review of a proposed split of the free-running tree's wide leaf nets, given the same documents and the change,
+which led to its withdrawal. PS-1 to PS-8 came from a review of the post-route stage that routes its changes with the
+detailed router over the whole database and moves far registers to a nearer leaf, given the same documents and the
+change, and PS-9 to PS-12 from a review of its repairs of nets left over a limit and its second round. PG-1 to PG-6
+came from a review of the grid change that keeps supply stacks out of the SRAM pin-edge corners, given the same
+documents and the change. Each finding below has the case that failed, its severity, the fix now in the Grimma-TLU
+specification, and the test or run that covers it. Bench runs are named by their ``+test`` value.
 
 .. list-table::
    :header-rows: 1
@@ -248,13 +248,14 @@ covers it. Bench runs are named by their ``+test`` value.
      - The stage's repairs are judged on the router's extraction, which still holds the wires of the nets it changes,
        and nothing repairs after its own final extraction.
      - medium
-     - The stage's extraction of its own output now writes its slew and capacitance violation counts and worst hold
-       slack, and when any is off the edit phase runs once more on that output and extraction
-       (flow/scripts/eco_again.py). Drivers of nets that repair_design leaves over a limit step up in drive strength
-       in each round, since repair_design resizes no driver on extracted wires (r18's scan net, found and left in
-       both rounds). Nothing repairs after the second round's extraction; sign-off judges it.
-     - the stage's logs and sign-off's electrical and slack checks on the next full run; make bad-inputs for an
-       unreadable status line
+     - The stage's extraction of its own output writes its slew and capacitance violation counts off the clock nets
+       and its worst hold slack. When any of them is off, the edit phase runs once more on that output and its
+       extraction (flow/scripts/eco_again.py). In each round, nets that repair_design leaves over a limit get a
+       buffer at their driver, so a register keeps its cell and no clock net is routed again after hold repair.
+       repair_design found r18's scan net and left it in both rounds, for a reason not traced; on a routed gcd
+       database with a tightened limit it did resize a driver on extracted wires. Nothing repairs after the second
+       round's extraction, and sign-off judges it.
+     - the stage's logs and sign-off's electrical and slack checks on the next full run
    * - PS-6
      - Global route's hold margin went from 20 to 15 ps in the same change as the new stage, so a failing run cannot
        tell the two apart.
@@ -275,6 +276,33 @@ covers it. Bench runs are named by their ``+test`` value.
      - The specification's Floorplan section and the script's comment now describe the stage as it runs; r15's record
        is left as written, and this finding corrects it.
      - Grimma-TLU specification (documentation only)
+   * - PS-9
+     - A first version stepped the driver of a net left over a limit up in drive. For r18's scan flop that changes
+       the footprint, so the flop's clock leaf net would have been routed again after hold repair, with hold at FF
+       at +1.3 ps in that bank.
+     - high
+     - Nets left over a limit get a buffer at their driver instead (PS-5), and the flop and its clock net stay.
+     - the stage's list of changed nets and sign-off's hold check on the next full run
+   * - PS-10
+     - The stepped-up driver loaded its own input net: on gcd an inverter at the end of its family stayed over the
+       limit and put three pins of its input net over it.
+     - medium
+     - Gone with the buffer, whose input is one small pin.
+     - the gcd trial of the buffered version (38 non-clock slew pins left of 265 at a 60 ps limit)
+   * - PS-11
+     - The first version's comment said repair_design resizes no driver on extracted wires, which a gcd trial
+       contradicted.
+     - medium
+     - PS-5 now says the cause for r18's net is not traced.
+     - Grimma-TLU design review (documentation only)
+   * - PS-12
+     - Smaller gaps of the first version: a fault inside the round decision read as "no round"; a port over a
+       limit stopped the stage; round-two files of an earlier run stayed in a kept build folder; clock-net misses,
+       which no round repairs, would start a second round.
+     - low
+     - Any fault of the decision stops the stage, ports are printed and left, the round-two files are removed
+       when the stage starts, and the status line counts only pins off the clock nets.
+     - the stage's log on the next full run
    * - PG-1
      - The specification still said that each crossing has one stack, the strip's sizes sat in the script, and the
        records did not give the change's IR drop.

@@ -129,29 +129,29 @@ PATCH_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl
 PATCH_STAMP := $(FLOW_RESULTS)/5_5_patch.sha1
 # Hold misses are repaired to PATCH_HOLD_TARGET ps, first by threshold swaps that keep PATCH_SETUP_RESERVE ps of
 # setup, then by the resizer's hold buffers; slew and capacitance keep PATCH_SLEW_MARGIN and PATCH_CAP_MARGIN
-# percent. Drivers of nets that the resizer leaves over a limit step up in drive strength until the net is
-# PATCH_UPSIZE_MARGIN percent under its slew limit. Registers more than PATCH_CLOCK_REACH um from their leaf's buffer
-# move to a nearer leaf whose buffer's clock arrives within PATCH_CLOCK_TOLERANCE ps of their own leaf buffer's.
-# When the extraction of the stage's output still shows a slew or capacitance violation or negative hold slack
-# (flow/scripts/eco_again.py), the edit phase runs once more on that output and its extraction (5_5_patched_1.odb
-# keeps the first round's database); nothing repairs after the second round's extraction, and sign-off judges it.
+# percent, and nets that the resizer leaves over a limit get a buffer at their driver. Registers more than
+# PATCH_CLOCK_REACH um from their leaf's buffer move to a nearer leaf whose buffer's clock arrives within
+# PATCH_CLOCK_TOLERANCE ps of their own leaf buffer's. When the extraction of the stage's output still shows a slew
+# or capacitance violation off the clock nets or negative hold slack (flow/scripts/eco_again.py), the edit phase runs
+# once more on that output and its extraction (5_5_patched_1.odb keeps the first round's database). Nothing repairs
+# after the second round's extraction, and sign-off judges it.
 PATCH_HOLD_TARGET ?= 2
 PATCH_SETUP_RESERVE ?= 5
 PATCH_SLEW_MARGIN ?= 5
 PATCH_CAP_MARGIN ?= 5
 PATCH_CLOCK_REACH ?= 40
 PATCH_CLOCK_TOLERANCE ?= 25
-PATCH_UPSIZE_MARGIN ?= 20
 PATCH_REROUTE_REPORT = $(FLOW_REPORTS)/5_route_drc.rpt
 PATCH_EDIT_VARS = ECO_HOLD_TARGET=$(PATCH_HOLD_TARGET) ECO_SETUP_RESERVE=$(PATCH_SETUP_RESERVE) \
-	ECO_SLEW_MARGIN=$(PATCH_SLEW_MARGIN) ECO_CAP_MARGIN=$(PATCH_CAP_MARGIN) ECO_UPSIZE_MARGIN=$(PATCH_UPSIZE_MARGIN) \
-	ECO_CLOCK_REACH=$(PATCH_CLOCK_REACH) ECO_CLOCK_TOLERANCE=$(PATCH_CLOCK_TOLERANCE)
+	ECO_SLEW_MARGIN=$(PATCH_SLEW_MARGIN) ECO_CAP_MARGIN=$(PATCH_CAP_MARGIN) ECO_CLOCK_REACH=$(PATCH_CLOCK_REACH) \
+	ECO_CLOCK_TOLERANCE=$(PATCH_CLOCK_TOLERANCE)
 # A further round routes the nets of the first round's own violation report again too, where the router wrote one
 PATCH_ROUND_REPORT = $(FLOW_REPORTS)/eco_route_drc.rpt
 
 patch: cell-list
 	test -s $(FLOW_RESULTS)/5_2_route.odb && test -f $(PATCH_REROUTE_REPORT)
 	if test -s $(PATCH_STAMP) && sha1sum --quiet -c $(PATCH_STAMP); then echo "patch: already applied"; else \
+	  rm -f $(addprefix $(FLOW_RESULTS)/,5_5_patched_1.odb eco_patch_after_2.spef eco_patch_after_2.spef.status) && \
 	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_pre_patch.odb && \
 	  ECO_PHASE=extract ECO_INPUT=5_2_route_pre_patch.odb ECO_SPEF=eco_before.spef $(PATCH_RUN) \
 	    RUN_LOG_NAME_STEM=5_5_patch_before && \

@@ -36,4 +36,9 @@ def main(argv):
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv))
+    # Any fault stops the stage: exit 1 would skip the further round
+    try:
+        sys.exit(main(sys.argv))
+    except Exception as error:
+        print(f"eco_again: {error!r}", file=sys.stderr)
+        sys.exit(2)

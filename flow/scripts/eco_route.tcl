@@ -8,8 +8,8 @@
 #           hold repairs for what the swaps leave, legalises the new and resized cells only, destroys the wires of
 #           the changed nets and of the nets in the router's violation report (ECO_REROUTE_REPORT), routes them by
 #           an incremental global route, and runs the detailed router over the whole database with every other wire
-#           kept, which it may move. Writes ECO_OUTPUT. Drivers of nets that repair_design leaves over a limit step
-#           up in drive strength first (eco_upsize_slew_drivers, with ECO_UPSIZE_MARGIN).
+#           kept, which it may move. Writes ECO_OUTPUT. Nets that repair_design leaves over a limit get a buffer at
+#           their driver before the hold repair (eco_buffer_limit_nets).
 # Routing the changes around held wires instead, which the router cannot move, left 765 routing violations after a
 # 38-cell patch (runs/r14). Figures printed before the extraction of ECO_OUTPUT are estimates.
 
@@ -56,12 +56,12 @@ if {$phase eq "extract"} {
     read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
   }
   eco_report "$::env(ECO_INPUT) on its extraction"
-  # What a further round of the stage would repair, read by flow.mk: slew and capacitance violations and the worst
-  # hold slack (ps) over both corners
+  # What a further round of the stage would repair, read by flow.mk: slew and capacitance violations off the clock
+  # nets and the worst hold slack (ps) over both corners
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
   set status [open $::env(RESULTS_DIR)/$::env(ECO_SPEF).status w]
-  puts $status [format "slew %d capacitance %d hold %.2f" [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count] $hold]
+  puts $status [format "slew %d capacitance %d hold %.2f" [eco_limit_count -max_slew] \
+    [eco_limit_count -max_capacitance] $hold]
   close $status
   report_checks -path_delay max -group_path_count 3 -format end
   report_checks -path_delay min -group_path_count 3 -format end
@@ -105,12 +105,12 @@ set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 set ::env(CAP_MARGIN) $::env(ECO_CAP_MARGIN)
 repair_design_helper
 eco_report "after repair_design"
-set upsized [eco_upsize_slew_drivers $::env(ECO_UPSIZE_MARGIN)]
-foreach line $upsized {
+set buffered [eco_buffer_limit_nets]
+foreach line $buffered {
   puts $line
 }
-puts "eco: [llength $upsized] drivers of nets over a limit after repair_design"
-eco_report "after driver upsizing"
+puts "eco: [llength $buffered] nets over a limit after repair_design"
+eco_report "after buffers on nets over a limit"
 repair_timing_helper -hold
 eco_report "after hold repair"
 global_connect

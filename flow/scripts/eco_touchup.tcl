@@ -253,96 +253,100 @@ proc eco_net_slews {net_name} {
   return $rows
 }
 
-# Largest ratio of a net's slew to its limit less margin (percent), over its pins: 1 or less meets the margin
-proc eco_net_slew_ratio {net_name margin} {
+# Largest ratio of a net's slew to its limit, over its pins: over 1 is a violation
+proc eco_net_slew_ratio {net_name} {
   set worst 0
   foreach row [eco_net_slews $net_name] {
     lassign $row pin limit slew
     if {$limit > 0} {
-      set worst [expr {max($worst, $slew / ($limit * (1.0 - $margin / 100.0)))}]
+      set worst [expr {max($worst, $slew / $limit)}]
     }
   }
   return $worst
 }
 
-# Stronger cells of a master's family and threshold flavour (SDFHx1_ASAP7_75t_SL: SDFHx2, SDFHx3, SDFHx4 in SL), in
-# order of drive, that the library has and the don't-use list (DONT_USE_CELLS) leaves free. Fractional drives
-# (x1p5, xp33) have no family here.
-proc eco_drive_steps {master} {
-  if {![regexp {^(.+?x)([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> head strength suffix tail]} {
-    return {}
-  }
-  set patterns {}
-  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-    set patterns $::env(DONT_USE_CELLS)
-  }
-  set steps {}
-  foreach cell [get_lib_cells -quiet */${head}*${suffix}${tail}] {
-    set name [get_name $cell]
-    if {![regexp "^[string map {. \\.} $head](\[0-9\]+)$suffix$tail\$" $name -> drive] || $drive <= $strength} {
-      continue
-    }
-    set banned 0
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set banned 1
-      }
-    }
-    if {!$banned} {
-      lappend steps [list $drive $name]
-    }
-  }
-  set names {}
-  foreach step [lsort -integer -index 0 -unique $steps] {
-    lappend names [lindex $step 1]
-  }
-  return $names
-}
-
-# Nets still over a slew or capacitance limit once repair_design has run: their drivers step up in drive strength
-# (eco_drive_steps) until every pin of the net is margin percent (ECO_UPSIZE_MARGIN) under its slew limit, or the
-# family ends. On the extraction's wires, repair_design resizes no driver (it does so on placement estimates only)
-# and buffers by the pins' Steiner distance, not by the routed wire: on r18 it found a scan flop's QN net, 3 pins
-# at up to 0.3714 ns, and left it. The net's wires are routed again with the resized driver, so the margin covers a
-# route that differs from the one measured. Hold is left to the repair that follows. Returns the lines printed for
-# the log, one a net.
-proc eco_upsize_slew_drivers {margin} {
-  set drivers [dict create]
+# Nets still over a slew or capacitance limit once repair_design has run get a buffer at their driver, which then
+# drives only the buffer's input. On r18's extraction repair_design found a scan flop's QN net (3 pins, up to 0.3714
+# ns at SS) and left it, in both rounds. A buffer leaves the flop and its clock leaf as they are, where a larger flop
+# would have its clock net routed again after hold repair. The new wires are not known until the next extraction,
+# so the buffer is sized from the measured net: BUFx4 to BUFx12, at least one and a half times the driver's drive
+# for each unit of the net's slew ratio, in the driver's threshold flavour. Nets driven by a clock cell or a port
+# are left, and so is a net that would need more than BUFx12.
+# Returns the lines printed for the log, one a net.
+proc eco_buffer_limit_nets {} {
+  set nets [dict create]
   foreach name [eco_vt_limit_violators] {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      error "eco: slew violator '$name' is not a pin"
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-      continue
-    }
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $net]
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] 1
     }
   }
   set lines {}
-  dict for {inst net} $drivers {
-    set first [get_property [get_cells $inst] ref_name]
-    set before [eco_net_slew_ratio $net $margin]
-    if {[eco_vt_is_clock_cell $inst]} {
-      lappend lines [format "eco: %s drives %s, %.3f of its slew limit less %s%%, and stays, a clock cell" $inst \
-        $net $before $margin]
+  foreach net [dict keys $nets] {
+    set ratio [eco_net_slew_ratio $net]
+    set drivers [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      lappend lines [format "eco: %s, %.3f of its slew limit, has %d driver pins and is left" $net $ratio \
+        [llength $drivers]]
       continue
     }
-    set ratio $before
-    foreach step [eco_drive_steps $first] {
-      if {$ratio <= 1.0} {
+    set inst [get_full_name [get_cells -of_objects $drivers]]
+    set master [get_property [get_cells $inst] ref_name]
+    if {[eco_vt_is_clock_cell $inst]} {
+      lappend lines [format "eco: %s, %.3f of its slew limit, is driven by the clock cell %s and is left" $net \
+        $ratio $inst]
+      continue
+    }
+    set drive 1
+    regexp {x([0-9]+)f?_ASAP7} $master -> drive
+    set flavour L
+    regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour
+    set needed [expr {max(4, int(ceil(1.5 * $drive * max($ratio, 1.0))))}]
+    set buffer ""
+    foreach strength {4 5 8 10 12} {
+      if {$strength >= $needed && [llength [get_lib_cells -quiet */BUFx${strength}_ASAP7_75t_$flavour]] > 0} {
+        set buffer BUFx${strength}_ASAP7_75t_$flavour
         break
       }
-      replace_cell $inst $step
-      set ratio [eco_net_slew_ratio $net $margin]
     }
-    set last [get_property [get_cells $inst] ref_name]
-    set outcome [expr {$ratio <= 1.0 ? "meets it" : "is still over it, at the family's strongest free cell"}]
-    lappend lines [format "eco: %s drives %s, %s to %s, %.3f to %.3f of its slew limit less %s%%: %s" $inst $net \
-      $first $last $before $ratio $margin $outcome]
+    if {$buffer eq ""} {
+      lappend lines [format "eco: %s, %.3f of its slew limit, would need a buffer of drive %d and is left" $net \
+        $ratio $needed]
+      continue
+    }
+    set block [ord::get_db_block]
+    lassign [[sta::sta_to_db_pin $drivers] getAvgXY] found x y
+    set micron [$block getDbUnitsPerMicron]
+    set new [insert_buffer -net $net -buffer_cell $buffer -location [list [expr {double($x) / $micron}] \
+      [expr {double($y) / $micron}]] -buffer_name eco_limit_buffer -net_name eco_limit_net]
+    lappend lines [format "eco: %s, driven by %s (%s) at %.3f of its slew limit, gets %s %s" $net $inst $master \
+      $ratio $buffer [get_full_name $new]]
   }
   eco_vt_retime
   return $lines
+}
+
+# Pins over a limit (check -max_slew or -max_capacitance) outside the clock nets, which no round of the stage
+# repairs, with ports counted as pins
+proc eco_limit_count {check} {
+  sta::redirect_string_begin
+  report_check_types $check -violators
+  set text [sta::redirect_string_end]
+  set count 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+        continue
+      }
+    } elseif {[get_ports -quiet $name] eq ""} {
+      error "eco: limit violator '$name' is neither a pin nor a port"
+    }
+    incr count
+  }
+  return $count
 }

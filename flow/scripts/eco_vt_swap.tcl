@@ -127,7 +127,7 @@ proc eco_vt_retime {} {
 # Drivers of pins over their slew or capacitance limit are swapped to a faster flavour while their outputs keep at
 # least hold_reserve (ps) of hold slack over every corner. Returns the number of swaps kept.
 # Pins over their slew or capacitance limit, read from report_check_types: each violation line starts with the pin
-# name and ends with (VIOLATED)
+# or port name and ends with (VIOLATED). Ports are printed and left out.
 proc eco_vt_limit_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
@@ -135,7 +135,13 @@ proc eco_vt_limit_violators {} {
   set pins {}
   foreach line [split $text "\n"] {
     if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} {
-      lappend pins $name
+      if {[get_pins -quiet $name] ne ""} {
+        lappend pins $name
+      } elseif {[get_ports -quiet $name] ne ""} {
+        puts "eco: port $name is over a limit and is left"
+      } else {
+        error "eco: limit violator '$name' is neither a pin nor a port"
+      }
     }
   }
   return [lsort -unique $pins]
