@@ -8,10 +8,11 @@ split clock gates and the reset hold, given the requirements, the specification 
 from a review of a proposed split of the free-running tree's wide leaf nets, given the same documents and the change,
 which led to its withdrawal. PS-1 to PS-8 came from a review of the post-route stage that routes its changes with the
 detailed router over the whole database and moves far registers to a nearer leaf, given the same documents and the
-change, and PS-9 to PS-12 from a review of its repairs of nets left over a limit and its second round. PG-1 to PG-6
-came from a review of the grid change that keeps supply stacks out of the SRAM pin-edge corners, given the same
-documents and the change. Each finding below has the case that failed, its severity, the fix now in the Grimma-TLU
-specification, and the test or run that covers it. Bench runs are named by their ``+test`` value.
+change, PS-9 to PS-12 from a review of its repairs of nets left over a limit and its second round, and PS-13 to PS-16
+from a review of the buffered version. PG-1 to PG-6 came from a review of the grid change that keeps supply stacks out
+of the SRAM pin-edge corners, given the same documents and the change. Each finding below has the case that failed,
+its severity, the fix now in the Grimma-TLU specification, and the test or run that covers it. Bench runs are named by
+their ``+test`` value.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +252,8 @@ specification, and the test or run that covers it. Bench runs are named by their
      - The stage's extraction of its own output writes its slew and capacitance violation counts off the clock nets
        and its worst hold slack. When any of them is off, the edit phase runs once more on that output and its
        extraction (flow/scripts/eco_again.py). In each round, nets that repair_design leaves over a limit get a
-       buffer at their driver, so a register keeps its cell and no clock net is routed again after hold repair.
+       buffer at their driver, which leaves the register's cell and footprint as they are. Clock nets that a leaf
+       move changes are still routed after the hold repair.
        repair_design found r18's scan net and left it in both rounds, for a reason not traced; on a routed gcd
        database with a tightened limit it did resize a driver on extracted wires. Nothing repairs after the second
        round's extraction, and sign-off judges it.
@@ -288,7 +290,8 @@ specification, and the test or run that covers it. Bench runs are named by their
        limit and put three pins of its input net over it.
      - medium
      - Gone with the buffer, whose input is one small pin.
-     - the gcd trial of the buffered version (38 non-clock slew pins left of 265 at a 60 ps limit)
+     - a trial on the routed gcd database at a 100 ps limit, where buffers on 2 nets took the non-clock slew
+       misses from 67 to 0 after routing and extraction
    * - PS-11
      - The first version's comment said repair_design resizes no driver on extracted wires, which a gcd trial
        contradicted.
@@ -303,6 +306,35 @@ specification, and the test or run that covers it. Bench runs are named by their
      - Any fault of the decision stops the stage, ports are printed and left, the round-two files are removed
        when the stage starts, and the status line counts only pins off the clock nets.
      - the stage's log on the next full run
+   * - PS-13
+     - Between the buffers and the next extraction the timing of a buffered net is wrong: its load side reads no
+       wire and its driver keeps the old load. On gcd the arrival at a load read 20 to 46 ps late at FF against the
+       routed result, so the hold repair that follows overstates hold slack through the buffered nets.
+     - high
+     - None in release 1.1. The second round's extraction and hold repair catch a hold miss once. The planned fix
+       estimates both nets on placement wires after the buffers (on gcd within 5 ps of the routed arrivals).
+     - the stage's after-extraction report and sign-off's hold check on each full run
+   * - PS-14
+     - The second round replaces the first even when its result is worse, and starts for misses that it cannot
+       repair (ports, nets with several drivers, nets that would need more than BUFx12).
+     - medium
+     - None in release 1.1. The planned fix keeps the better of the two databases and skips a round with nothing
+       to repair.
+     - the stage's logs on each full run
+   * - PS-15
+     - A buffer that cannot be legalised with every other cell locked stops the stage (DPL-0036 on gcd at 90%
+       utilization with 19 buffers), and the pin location's found flag is not checked.
+     - low
+     - None in release 1.1. r17 and r18 left 0 and 1 such nets in a core at about 60% utilization.
+     - the stage's log on each full run
+   * - PS-16
+     - The buffer choice does not read DONT_USE_CELLS, a driver of x8 or more is always left, the buffer's
+       capacitance limit is not compared with the load, and synchroniser stages and port registers are not kept
+       out as they are from leaf moves (PS-3).
+     - low
+     - None in release 1.1. BUFx4 to BUFx12 in every flavour are approved, and the cell report counts banned cells
+       on every netlist.
+     - scripts/cell_report.py on each full run; the stage's log
    * - PG-1
      - The specification still said that each crossing has one stack, the strip's sizes sat in the script, and the
        records did not give the change's IR drop.

@@ -530,7 +530,8 @@ to one another: one level-2 net reaches eight leaf buffers 57 to 81 um away, who
 after the other leaves' at SS (runs/r15), so a move by distance alone could shift a clock by over 100 ps.
 Cells on hold paths go to a slower threshold flavour where setup keeps 5 ps, drivers of slew misses go to a faster
 one, and the resizer buffers what the swaps leave. A net that is still over a limit then gets a buffer at its
-driver, BUFx4 or larger by its measured slew, so a register keeps its cell and its clock net. The new cells are
+driver, BUFx4 to BUFx12 by its measured slew, so a register keeps its cell. A net that would need more, or has more
+than one driver, is left and reported. The new cells are
 legalised with every other cell fixed, and the changed nets, with those of the router's last violations, are routed
 by an incremental global route and the detailed router over the whole database, which keeps the other wires but may
 move them. Routing such changes around held wires, which the router cannot move, left shorts and spacing errors in

@@ -135,10 +135,11 @@ Known weaknesses:
   -783 ps (runs/r15). The post-route stage repairs what is left on the extraction.
 - The post-route stage judges its repairs on the router's extraction, which still holds the old wires of the nets it
   changes. It runs a second round when its own extraction shows a slew, capacitance or hold miss, and nothing repairs
-  after that round (design review PS-5). In the release run r18, before the second round and the driver buffers,
-  this left 3 slew pins at SS on one scan net, and sign-off failed. The buffer size is chosen from the old wire, and
-  the gcd trial of the change is the only one so far. In r16 and r17 the stage's extraction met setup and hold, and
-  sign-off agreed within 0.6 and 0.7 ps.
+  after that round (design review PS-5). In the release run r18, before the second round and the driver buffers, this
+  left 3 slew pins at SS on one scan net, and sign-off failed. Until the next extraction the stage times a buffered
+  net wrongly, so its hold repair can overstate hold slack through it (design review PS-13), and a second round
+  replaces the first even when worse (PS-14). The change has been tried only on a routed gcd database before release
+  1.1. In r16 and r17 the stage's extraction met setup and hold, and sign-off agreed within 0.6 and 0.7 ps.
 - Threshold swaps cannot run in global route's repair: the resizer's hold repair after them stopped with EST-0104
   (inconsistent parasitics state) in three trials (runs/r14). After replace_cell, report_worst_slack gave a stale
   -870.6 ps until the delays were invalidated; eco_vt_swap.tcl invalidates them after each pass.
@@ -188,7 +189,7 @@ before commit 1041c29).
 | command | what it does |
 |---|---|
 | `make synth`, `make placement`, `make cts`, `make grt`, `make route`, `make final` | flow stages, each in a make of its own with the banned-cell and Vt report of its netlist; `make place` stops after global placement, as CI does |
-| `make patch` | the post-route stage of make signoff on the router's database and its extraction: registers far from their leaf buffer moved to a nearer leaf, threshold swaps, the resizer's slew and hold repairs, a buffer at the driver of each net still over a limit, and the changed nets routed by an incremental global route and the detailed router over the whole database; a second round when its extraction still shows a slew, capacitance or hold miss |
+| `make patch` | the post-route stage of make signoff on the router's database and its extraction: registers far from their leaf buffer moved to a nearer leaf, threshold swaps, the resizer's slew and hold repairs, a buffer at the driver of each net still over a limit, and the changed nets routed by an incremental global route and the detailed router over the whole database; a second round when its extraction still shows a slew or capacitance miss off the clock nets (ports included) or a hold miss |
 | `make signoff` | route, the post-route stage, finishing and GDS, the views, the own checks, the whole sign-off (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) and the hand-off folder with its views check |
 | `make views`, `make views-check`, `make handoff` | hand-off views from the final database (GDS, abstract, a timing model for each corner, netlist, parasitics for each corner, the constraints of each mode), their check as the SoC reads them, and build/handoff with the sign-off reports |
 | `make reset-order` | power-up with presetn at its shortest and rst_n released first, from two-state power-up values (RTL simulation) |
