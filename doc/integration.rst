@@ -8,9 +8,9 @@ register file, and takes the fill stream and APB on its south edge. Its ports an
 Grimma-TLU interface. The response port has no ready, and the DSP's load pipeline must take a response in each cycle
 in which ``rsp_valid`` is 1.
 
-The figures below come from the full run ``make signoff`` of runs/r17, and from the views check on that run's
-database (``make views-check``). Sign-off of that database passes with the current pending list; the release run,
-from a clean checkout, is still to come (see Known limitations). Where a figure rests on the typical-only SRAM model it is marked as an estimate.
+The figures below come from the release run of release 1.1, runs/r19 (``make signoff`` from a clean checkout), and
+from the views check on that run's database (``make views-check``). Sign-off of that database passes. Where a figure
+rests on the typical-only SRAM model it is marked as an estimate.
 
 Pin order
 =========
@@ -130,34 +130,34 @@ insertion delay below. The port registers lie within the given distance of the m
      - port registers (ps)
    * - ``clk``
      - SS
-     - 206.9
-     - 311.1
-     - 335.3
-     - 43.7
+     - 207.4
+     - 312.1
+     - 332.9
+     - 42.3
    * - ``clk``
      - FF
-     - 136.0
-     - 193.7
-     - 234.5
-     - 40.4
+     - 136.6
+     - 194.4
+     - 232.5
+     - 39.6
    * - ``pclk``
      - SS
      - 59.9
-     - 93.5
-     - 91.0
+     - 93.9
+     - 90.8
      - 14.5
    * - ``pclk``
      - FF
-     - 37.7
-     - 58.2
-     - 67.0
+     - 37.9
+     - 58.4
+     - 66.8
      - 14.2
 
-The mean and the port registers' distance from it come from sign-off's clocks check in r17, which applies its late
-derate to the arrivals, and the earliest and latest arrival from the views check on r17's database, which applies
+The mean and the port registers' distance from it come from sign-off's clocks check in r19, which applies its late
+derate to the arrivals, and the earliest and latest arrival from the views check on r19's database, which applies
 none, as the models carry none; that is why the mean of ``pclk`` at SS lies above the latest. The earliest and
-latest equal the models' clock tree arcs. The ``clk`` port registers stay within the 62.5 ps limit by 18.8 ps at SS
-and 22.1 ps at FF, the farthest being ``gather_pipe.u_response.g_group[1].data_q[18]`` (r16: 4.1 ps at FF; r15
+latest equal the models' clock tree arcs. The ``clk`` port registers stay within the 62.5 ps limit by 20.2 ps at SS
+and 22.9 ps at FF, the farthest being ``gather_pipe.u_response.g_group[1].data_q[18]`` (r16: 4.1 ps at FF; r15
 missed it by 2.6 ps at 7 registers).
 
 M7 reservation
@@ -168,7 +168,7 @@ router's M7 grid, x = 0.016 + 0.064k um from the die origin (the lower left corn
 first reserved track is at x = 0.144 um and the last at 184.848 um, 963 tracks every 0.192 um. The LEF abstract
 obstructs all of M7 but an opening of 0.096 um centred on each reserved track, so a top wire there must have the
 minimum width of 0.032 um. The block's own router is kept off these tracks, and ``scripts/check_m7.py`` found no block
-wire or via on them in r17. The block's via stacks from its M9 straps down to the cells stand between the reserved
+wire or via on them in r19. The block's via stacks from its M9 straps down to the cells stand between the reserved
 tracks.
 
 Power
@@ -178,7 +178,7 @@ The block's supply pins are its M9 straps, 34 for VDD and 34 for VSS. They are 1
 the block, and alternate every 2.7 um, so each rail repeats every 5.4 um. M8 carries the block's horizontal straps and
 appears in the abstract as an obstruction. Signals stay on M1 to M7.
 
-On the bench's workload at TT the block takes 56.74 mW, of which 36.83 mW is in the 16 banks (sign-off power, r17, an
+On the bench's workload at TT the block takes 56.74 mW, of which 36.83 mW is in the 16 banks (sign-off power, r19, an
 estimate). The kit's SRAM Liberty charges 1.345 pJ a clock edge and 129 uW of leakage, about 2.3 mW a bank at 800 MHz,
 which is above the 1.5 mW a macro that the requirement assumes. We suggest the SoC power budget takes 2.3 mW a bank as
 well.
@@ -195,15 +195,15 @@ the SoC's grid down to the block's M9 pins. The block's own share is measured wi
      - left to the SoC at each block
      - limit
    * - VDD
-     - 1.15% (8.05 mV)
-     - 1.85% (12.9 mV)
+     - 1.17% (8.16 mV)
+     - 1.83% (12.8 mV)
      - 3% (21 mV at 0.7 V)
    * - VSS
      - 1.00% (6.98 mV)
      - 2.00% (14.0 mV)
      - 3% (21 mV at 0.7 V)
 
-The block's drop comes from sign-off's ir check in r17 and is an estimate. The worst point of VDD is the level-2
+The block's drop comes from sign-off's ir check in r19 and is an estimate. The worst point of VDD is the level-2
 clock buffer ``clkbuf_2_0_0_clk_regs`` near (69.8, 24.3) um, and that of VSS the clock buffer ``clkbuf_4_11_0_clk``
 near (156.1, 42.9) um, beside the band-facing corner of bank 6, where the grid leaves out its stacks beside the SRAM
 pins. It holds only when the SoC feeds all 68
@@ -247,8 +247,8 @@ The views check (``scripts/check_views.py``) reads the views back as an integrat
 order, edges and layers above, the M7 obstruction to the reserved tracks, and M8 and M9 to supply shapes only. It times
 the routed database in OpenSTA with the same constraints, one corner a session, and requires every arc of both models
 to lie within 5 ps of the block's own figure, with output arcs read at the pin capacitance plus the budget load. On
-r17's database all 26 of its items pass. The input and insertion arcs agree within 0.01 ps, and the clock-to-output
-arcs within 2.19 ps at both corners (worst ``scan_out[5]``). In r15, whose placement left ``rsp_valid``'s output buffer
+r19's database all 26 of its items pass. The input and insertion arcs agree within 0.01 ps, and the clock-to-output
+arcs within 1.84 ps at both corners (worst ``scan_out[5]``). In r15, whose placement left ``rsp_valid``'s output buffer
 110 um from its pin, the models' arcs for that output were 18 to 21 ps early, because a model holds the buffer's delay
 over a lumped load without the wire's resistance. The flow now places every output buffer at its pin. Planted faults fail the check, each on its own item: a swapped pin, an
 obstructed reserved track, a setup arc moved by 20 ps, a signal pin on M9, the shift constraints replaced by those of
@@ -264,14 +264,8 @@ do not rest on it. The SRAM clock pins' loads, part of the ``clk`` tree's arriva
 Known limitations
 =================
 
-- Release 1.0 (commit 9b864ce) is not signed off: its release run r18 missed the slew limit at SS on 3 pins of one
-  scan net inside the block, and passed every other check. The figures here are r17's, the full run before it, which
-  passed; r18's port figures differ from them by at most 1.7 ps in the clocks check (runs/r18).
-- The views come from r17's database. Its own sign-off failed only on a pending row that no longer applied, and
-  judged again with that row removed it gave SIGNOFF PASS. The release run from a clean checkout, whose database the
-  released views will come from, is still to come.
 - The models give one clock-to-output figure for each edge, the latest. The earliest is up to 16.9 ps sooner at FF
-  and 28.2 ps at SS (``rsp_data[82]``, r17), and a hold check at the top on the block's outputs must keep that
+  and 28.4 ps at SS (``rsp_data[82]``, r19), and a hold check at the top on the block's outputs must keep that
   margin.
 - The input arcs are single values, taken with a sharp edge at the pin. The slew of the SoC's driver is not in them.
 - The models carry no on-chip variation. The top's derates apply to their arcs as to any cell.

@@ -233,3 +233,15 @@ Runs
        stock block's, LVS clean
      - 62,538 standard cells after global route (4,420 hold buffers), 62,539 final
      - r18_release_1_0.rst
+   * - release run of release 1.1: make signoff from a clean checkout of commit 527e48f
+     - GDS, own checks and views (2 h 45 min); sign-off refused --record and --release together, then on the same
+       build: SIGNOFF PASS with --record, SIGNOFF PASS (29 passed) with --release; views check 26 of 26
+     - +27.3 on the router's database, +27.3 after the stage; +27.4 (signoff)
+     - 0
+     - +1.6 on the router's database, +1.2 after the stage; +1.2 (signoff)
+     - 77 after ten iterations
+     - 0 router violations after iteration 26, 0 after the stage; sign-off: routing passes, no DRC marker beyond a
+       stock block's, LVS clean
+     - 62,525 standard cells after global route, 62,526 final; stage: 2 swapped, 1 hold buffer, 1 register moved to
+       another leaf, no limit buffer, no second round
+     - r19_release_1_1.rst

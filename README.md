@@ -1,7 +1,8 @@
 # Grimma-TLU
 
-Not signed off. Release 1.0 (commit 9b864ce) failed its release run r18 on slew at SS, 3 pins on one scan net,
-with every other check passing; the full run before it, r17, passed (see Release 1.0 below).
+Signed off. Release 1.1 (commit 527e48f) was built from an empty build folder in a clean checkout (release run
+r19), its own checks passed, and sign-off on that build gave SIGNOFF PASS, with --release as well (see Release 1.1
+below). Release 1.0 had failed its release run r18 on slew at SS.
 
 Grimma-TLU is a 32-lane table-lookup gather unit for a camera SoC's vision DSP. Each gather carries 32 indices of
 13 bits, and the unit returns 32 entries of 16 bits from tables held in sixteen 256x32 SRAM banks, stored once or in
@@ -9,112 +10,100 @@ Grimma-TLU is a 32-lane table-lookup gather unit for a camera SoC's vision DSP. 
 and replay the rest. Tables are filled from a 128-bit AXI4-Stream, and an APB port holds the mode and the counters.
 It is one flat hard macro on ASAP7 at 800 MHz, built with a yield-approved subset of the cell library.
 
-![r17 routed layout: cells, the sixteen SRAM banks and the M6 and M7 wiring](runs/layout.png)
+![r19 routed layout: cells, the sixteen SRAM banks and the M6 and M7 wiring](runs/layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 9b864ce, and it is not signed off. Its release run r18 (runs/r18_release_1_0.rst), ``make
-signoff FLOW_CORES=12 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` from a clean checkout of that commit with an empty
-build folder (06:54 to 09:27 UTC on 2026-12-23), gave:
+Release 1.1 is commit 527e48f. Its release run r19 (runs/r19_release_1_1.rst) was ``make signoff FLOW_CORES=12
+SIGNOFF_CORES=12`` from a clean checkout of that commit with an empty build folder, 17:01 to 19:46 UTC on
+2026-12-23. The make was given both ``--record`` and ``--release`` for sign-off, which sign-off refuses together
+(SIGNOFF ERROR), so sign-off then ran on the unchanged build once with ``--record`` (verdict PASS, 28 checks
+passed) and once with ``--release``:
 
-    SIGNOFF FAIL grimma_tlu (not signed off): 27 passed; failed: electrical
+    SIGNOFF PASS grimma_tlu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Three pins on one scan net miss the 0.32 ns slew limit at SS (worst hold20595/A, 0.3714 ns), in both modes. Every
-other check passed, and so did the project's own checks (floorplan 11 of 11, M7, scan shift through all 8 chains,
-the four-state reset check, no banned cell on any netlist, views check 26 of 26). The run did not repeat r17: from
-the same placement and tree, global route ended slightly differently, the router's database had 39 slew misses
-(r17: 6), and the post-route stage, which does not repair again after its own final extraction, left 3.
-
-| target | limit | r18 (release run) |
+| target | limit | r19 (release run) |
 |---|---|---|
-| core clock at SS | 1.25 ns, 35 ps setup uncertainty | +25.8 ps |
-| hold at SS and FF | 8 ps uncertainty | +1.3 ps at FF, +26.8 ps at SS |
-| slew at every corner | 0.32 ns | misses: 3 pins at SS, 0.3714 ns worst; TT and FF pass |
-| capacitance | Liberty and SDC limits | passes, 19.92 fF against 23.04 fF |
-| port register skew | 62.5 ps from the mean | passes: 42.4 ps at SS, 39.6 ps at FF; clock pin slew 47.1 ps at TT |
-| detailed routing | no violation | 0 after the main routing and after the post-route stage |
+| core clock at SS | 1.25 ns, 35 ps setup uncertainty | +27.4 ps |
+| hold at SS and FF | 8 ps uncertainty | +1.2 ps at FF, +23.9 ps at SS |
+| slew at every corner | 0.32 ns | passes, 0.293 ns worst at SS |
+| capacitance | Liberty and SDC limits | passes, 20.36 fF against 23.04 fF |
+| port register skew | 62.5 ps from the mean | passes: 42.3 ps at SS, 39.6 ps at FF; clock pin slew 47.7 ps at TT |
+| detailed routing | no violation | 0 after the main routing (iteration 26) and after the post-route stage |
 | global route overflow | none | 77 gcell edges (open, the project's own row) |
 | DRC, LVS | no class beyond a stock block's, clean | pass, pass |
-| static IR drop | 3% a rail | VDD 1.17%, VSS 1.01% (estimates) |
+| static IR drop | 3% a rail | VDD 1.17%, VSS 1.00% (estimates) |
 | power at TT, workload | (none) | 56.74 mW (estimate) |
 | banned cells, SLVT share | 0 on every netlist, at most 25% | 0 on all seven netlists; SLVT 20.8% at synthesis to 16.0% final |
 | peak lookup rate, latency | at least 25.6 G lookups/s, at most 10 cycles | 25.6, 8 (bench) |
-| coverage, mutants | 90% each; 26 of 30, 14 of 20 | 99.5% and 99.4%; 29 of 30, 19 of 20 |
-| hand-off views | arcs within 5 ps | 26 of 26, worst 2.23 ps |
+| coverage, mutants | 90% each; 26 of 30, 14 of 20 | 99.5% and 99.4%; 30 of 30 (2 set aside), 19 of 20 |
+| hand-off views | arcs within 5 ps | 26 of 26, worst 1.84 ps |
 
-Open in release 1.0: the slew miss above; global route's overflow; and the run-to-run differences from global route
-on. A second round of the post-route stage's repairs on r18's final extraction left the same 3 pins (runs/r18), so
-the net's cause is still to be found before a new release run.
+Release 1.1 differs from release 1.0 in the post-route stage, which buffers the driver of each net that its repairs
+leave over a limit and runs a second round when its own extraction still shows a miss. In r19 neither was needed:
+two slew threshold swaps cleared the router's 4 slew pins, and the stage's extraction read no slew miss and hold
++1.2 ps. Hold at FF has only 1.2 ps to spare, and global route does not end alike from run to run (hold at FF was
++5.1, +1.3 and +1.2 ps in r17, r18 and r19), so a rebuild can miss it.
 
 ## Targets and results
 
-The table below is r17's, the full run that passed before the release run. The figures below come from r17
-(runs/r17_make_signoff.rst), ``make signoff`` with --record from an empty build folder in a clean checkout of commit
-6b381d5. Its own sign-off gave SIGNOFF FAIL with 27 checks passed and one failure: the routing check's pending row,
-under which nothing failed any more (0 router violations). With that row removed (commit 9b864ce), `signoff run` on
-r17's unchanged build gave SIGNOFF PASS, 29 passed, with every figure unchanged. That is a second judgement of the
-same database, not a run from an empty build folder; the release run from a clean checkout of commit 9b864ce (r18,
-above) missed slew on one net. Global route's overflow (77 edges) stays open in
-signoff/pending as the project's own row, after four attempts; detailed routing clears it.
+The figures below come from the release run r19 (runs/r19_release_1_1.rst) unless a row names another run. Global
+route's overflow (77 edges) stays open in signoff/pending as the project's own row, after four attempts; detailed
+routing clears it.
 
 The RTL was frozen at commit f0af422 and changed since only to guard the order of the two resets (commits 9018083 and
 bcf087c): 48,293 standard cells and 16 SRAM macros at synthesis, and a die of 184.896 x 154.170 um (46.3% starting
-utilization at 1.2:1), as the specification's Floorplan section derives. r17's sign-off took 22 minutes, and
-runs/signoff.csv holds its figures. The SRAM has only a typical-corner view, so every timing, power and IR figure
+utilization at 1.2:1), as the specification's Floorplan section derives. r19's sign-off with --record took 22
+minutes, and runs/signoff.csv holds its figures. The SRAM has only a typical-corner view, so every timing, power and IR figure
 through a bank is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| peak lookup rate | at least 25.6 G lookups/s | 25.6 | signoff bench, workload run (RTL of bcf087c) |
-| conflict-free latency | at most 10 cycles | 8 | signoff bench, workload run (RTL of bcf087c) |
-| core clock at SS, 0.63 V, 100 C | 1.25 ns, 35 ps setup uncertainty | +34.8 ps (signoff slack, r17; r16: +18.3 ps) | runs/r17 |
-| hold at SS and FF | 8 ps uncertainty | +5.1 ps at FF, +27.0 ps at SS (signoff, r17; r16: +2.5 ps at FF) | runs/r17 |
-| synthesized instances | at most 100,000 (planned 50,000) | 48,309 (48,293 standard, 16 SRAMs) | runs/r17 |
-| standard cells after the clock tree | about 50,000 | 59,535, after global route 62,531, final 62,532 | runs/r17 |
-| banned cells | 0 on every netlist | 0 at synthesis, placement, tree, global route, route, post-route stage and final (r17) | scripts/cell_report.py, runs/r17 |
-| SLVT share | at most 25% | 20.8% synthesis, 17.9% placement, 16.8% tree, 16.0% global route, route, post-route stage and final | scripts/cell_report.py, runs/r17 |
-| outline | 1.2:1 from 46% starting utilization, fixed at RTL freeze | 184.896 x 154.170 um die, 46.3% | scripts/check_floorplan.py (r17) |
-| scan | 8 chains | 8 chains of 1,002 or 1,003 flops, stitched by clock branch | scripts/scan_shift_sim.py (r17) |
-| line and branch coverage | 90% each | 99.5% and 99.4% | signoff coverage (RTL of bcf087c) |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30 (1 set aside), 19 of 20 | signoff mutants (RTL of bcf087c) |
-| global route overflow | none | 77 gcell edges after ten iterations, at the band-facing pin-edge corners of banks 5, 6, 13 and 14 (r16: 94) | runs/r17 |
-| detailed routing | no violation | 0 after the main routing (iteration 21) and 0 after the post-route stage; sign-off's routing check passes (r16: 5) | runs/r17 |
-| reserved M7 tracks | no block wire or via | none on r17's final database | scripts/check_m7.py, runs/r17 |
-| slew and capacitance | Liberty and SDC limits | passes at every corner, worst slew 0.2995 ns at SS against 0.32 ns, capacitance 20.27 fF against 23.04 fF | signoff electrical, runs/r17 |
+| peak lookup rate | at least 25.6 G lookups/s | 25.6 | signoff bench, workload run (r19) |
+| conflict-free latency | at most 10 cycles | 8 | signoff bench, workload run (r19) |
+| core clock at SS, 0.63 V, 100 C | 1.25 ns, 35 ps setup uncertainty | +27.4 ps (signoff slack; r17: +34.8 ps, r18: +25.8 ps) | runs/r19 |
+| hold at SS and FF | 8 ps uncertainty | +1.2 ps at FF, +23.9 ps at SS (signoff; r17: +5.1 ps at FF, r18: +1.3 ps) | runs/r19 |
+| synthesized instances | at most 100,000 (planned 50,000) | 48,309 (48,293 standard, 16 SRAMs) | runs/r19 |
+| standard cells after the clock tree | about 50,000 | 59,535, after global route 62,525, final 62,526 | runs/r19 |
+| banned cells | 0 on every netlist | 0 at synthesis, placement, tree, global route, route, post-route stage and final | scripts/cell_report.py, runs/r19 |
+| SLVT share | at most 25% | 20.8% synthesis, 17.9% placement, 16.8% tree, 16.0% global route, route, post-route stage and final | scripts/cell_report.py, runs/r19 |
+| outline | 1.2:1 from 46% starting utilization, fixed at RTL freeze | 184.896 x 154.170 um die, 46.3% | scripts/check_floorplan.py (r19) |
+| scan | 8 chains | 8 chains of 1,002 or 1,003 flops, stitched by clock branch | scripts/scan_shift_sim.py (r19) |
+| line and branch coverage | 90% each | 99.5% and 99.4% | signoff coverage (r19) |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30 (2 set aside), 19 of 20 | signoff mutants (r19) |
+| global route overflow | none | 77 gcell edges after ten iterations, at the band-facing pin-edge corners of banks 5, 6, 13 and 14 (r17 and r18: 77) | runs/r17, runs/r19 |
+| detailed routing | no violation | 0 after the main routing (iteration 26) and 0 after the post-route stage; sign-off's routing check passes | runs/r19 |
+| reserved M7 tracks | no block wire or via | none on r19's final database | scripts/check_m7.py, runs/r19 |
+| slew and capacitance | Liberty and SDC limits | passes at every corner, worst slew 0.293 ns at SS against 0.32 ns, capacitance 20.36 fF against 23.04 fF | signoff electrical, runs/r19 |
 | clock gates | enables timed against a clock close to their registers' | 716 gates, each 20.7 to 52.4 ps ahead of its registers at SS | make clock-report, runs/r17 |
 | hold buffers | a small share of the 7,936 flops | 4,413 before routing: 1,845 after the tree (26 SRAM, 146 scan, 1,673 functional) and 2,568 more at global route's 15 ps margin; none in the post-route stage | make clock-report, runs/r17 |
-| port register skew | 62.5 ps from the mean | passes: 43.7 ps at SS, 40.4 ps at FF; clock pin slew 49.5 ps at TT against 60 ps | signoff clocks, runs/r17 |
-| DRC | no class beyond a stock block's | passes | signoff drc, runs/r17 |
-| LVS | clean | passes | signoff lvs, runs/r17 |
-| static IR drop | 3% a rail | passes: VDD 1.15%, VSS 1.00%; 56.74 mW (estimates) | signoff ir, power, runs/r17 |
-| M8 and M9 only for power | no signal above M7 | passes (r17) | signoff routing |
-| hand-off views | model arcs within 5 ps of the block's timing | 26 of 26 items pass; worst arc 2.19 ps from the routed database | scripts/check_views.py, runs/r17 |
+| port register skew | 62.5 ps from the mean | passes: 42.3 ps at SS, 39.6 ps at FF; clock pin slew 47.7 ps at TT against 60 ps | signoff clocks, runs/r19 |
+| DRC | no class beyond a stock block's | passes | signoff drc, runs/r19 |
+| LVS | clean | passes | signoff lvs, runs/r19 |
+| static IR drop | 3% a rail | passes: VDD 1.17%, VSS 1.00%; 56.74 mW (estimates) | signoff ir, power, runs/r19 |
+| M8 and M9 only for power | no signal above M7 | passes (r19) | signoff routing |
+| hand-off views | model arcs within 5 ps of the block's timing | 26 of 26 items pass; worst arc 1.84 ps from the routed database | scripts/check_views.py, runs/r19 |
 
 ## Status
 
-Not signed off: the release run r18 failed electrical on 3 slew pins at SS; r17, the run before it, passed. Closed:
-specification, reference model, protocol models, RTL with the reset-order guard, testbench with coverage and
-mutants, approved cell list with its report, constraints for func and shift, floorplan with the frozen outline,
-pins, M7 reservation, scan chains, placement, the clock tree's checks, timing at both corners in both modes,
-capacitance, slew in r17 (not in the release run r18), detailed routing, GDS, LVS, DRC, IR drop, the hand-off views
-and their check, and CI from an empty build folder (7 min 52 s at commit ca05569, all eight steps passing; the bad
-inputs have since gained the grid hook's case, 36 s).
-
-r17 is the first full run with the grid's stacks kept out of the band-facing ends of the SRAM pin edges
-(flow/floorplan/m7_reserve.tcl, commits b5f9fdc and ca05569, design review PG-1 to PG-6). Its main routing ended with
-no violation (r16: 12), and the post-route stage moved one far register to a nearer leaf, made 4 slew threshold
-swaps and 1 slew buffer, and routed its 4 nets with none left (r16: 5). The VSS drop rose from 0.73% to 1.00% at
-the corner of bank 6 where stacks were left out (an estimate).
+Signed off at release 1.1 (commit 527e48f, release run r19). Closed: specification, reference model, protocol
+models, RTL with the reset-order guard, testbench with coverage and mutants, approved cell list with its report,
+constraints for func and shift, floorplan with the frozen outline, pins, M7 reservation, scan chains, placement, the
+clock tree's checks, timing at both corners in both modes, slew and capacitance, detailed routing, GDS, LVS, DRC,
+IR drop, the hand-off views and their check, and CI from an empty build folder (7 min 52 s at commit ca05569, all
+eight steps passing; the bad inputs have since gained the grid hook's case, 36 s).
 
 Open: global route's overflow, 77 gcell edges at the band-facing corners of the SRAM pin edges, the project's own
-row in signoff/pending after four attempts (runs/r07, r11, r13); detailed routing clears it. Slew at SS on one scan
-net in the release run (r18), with its row in signoff/pending, and the run-to-run differences that let it through.
+row in signoff/pending after four attempts (runs/r07, r11, r13); detailed routing clears it. The run-to-run
+differences from global route on, which leave hold at FF between +1.2 and +5.1 ps (r17 to r19). The known
+weaknesses of the post-route stage's new parts (design review PS-13 to PS-16), which r19 did not need.
 
 Known weaknesses:
 
-- Two mutants survive the bench, and no behaviour that the specification fixes can see either one: bank 7's data
-  register loading on a cycle it was not read (its value is only used after a read, when it is the same), and an
-  early drop of the MODE handshake request (it only shortens wait states that the interface leaves free).
+- One control mutant survives the bench in r19's draw, an early drop of the MODE handshake request (the core's
+  reset synchroniser stuck at 1 in the request-drop logic), and no behaviour that the specification fixes can see it:
+  it only shortens wait states that the interface leaves free. An earlier draw also left bank 7's data register
+  loading on a cycle it was not read, whose value is only used after a read, when it is the same.
 - A core reset (rst_n) must last two pclk cycles, not only three clk cycles, whenever a core register read can be
   open (Grimma-TLU interface, Resets, and specification, Known limitation). No test covers a shorter one.
 - The free-running tree's leaves are not balanced to one another. In r16 one level-2 net reached eight leaf buffers
@@ -128,7 +117,7 @@ Known weaknesses:
   balancing, which can move the registers below by several ps (review finding CR-3), and the balancing can leave
   branches about 25 ps apart where 12 ps is intended (CR-4).
 - setup's worst path at SS runs into a clock gate's enable: from the req_valid input into a queue entry's gate with
-  34.8 ps to spare in r17, and in r16 from the replay loop (u_scheduler.remaining) into a conflict lane's gate with
+  27.4 ps to spare in r19 (r17: 34.8 ps), and in r16 from the replay loop (u_scheduler.remaining) into a conflict lane's gate with
   18.3 ps; the gates take their clock about 34 ps ahead of their registers.
 - Global route's hold repair stalls on a few scan inputs of synchroniser first stages and keeps adding buffers while
   its total slack barely moves: in r15 most of its 7,268 buffers came after the total had fallen from -5,112 to
@@ -138,8 +127,9 @@ Known weaknesses:
   after that round (design review PS-5). In the release run r18, before the second round and the driver buffers, this
   left 3 slew pins at SS on one scan net, and sign-off failed. Until the next extraction the stage times a buffered
   net wrongly, so its hold repair can overstate hold slack through it (design review PS-13), and a second round
-  replaces the first even when worse (PS-14). The change has been tried only on a routed gcd database before release
-  1.1. In r16 and r17 the stage's extraction met setup and hold, and sign-off agreed within 0.6 and 0.7 ps.
+  replaces the first even when worse (PS-14). The buffers and the second round have run only on a routed gcd database:
+  in r19 no net needed a buffer and no second round was due. In r16, r17 and r19 the stage's extraction met setup and
+  hold (r19: +27.3 and +1.2 ps, against sign-off's +27.4 and +1.2 ps).
 - Threshold swaps cannot run in global route's repair: the resizer's hold repair after them stopped with EST-0104
   (inconsistent parasitics state) in three trials (runs/r14). After replace_cell, report_worst_slack gave a stale
   -870.6 ps until the delays were invalidated; eco_vt_swap.tcl invalidates them after each pass.
@@ -147,19 +137,20 @@ Known weaknesses:
   the port budgets let an input change at the mean clock arrival and the registers behind it are clocked up to 25 ps
   later with 5% late derate. The scan chains are stitched by branch before the tree, not by leaf after it.
 - Global route ends with overflow at the band-facing pin-edge corners of banks 5, 6, 13 and 14 (89 edges in r13 and
-  r14, 95 in r15, 94 in r16, 77 in r17), after four different attempts; detailed routing clears it (r17: no
-  violation after iteration 21).
+  r14, 95 in r15, 94 in r16, 77 in r17, r18 and r19), after four different attempts; detailed routing clears it (r19: no
+  violation after iteration 26).
 - Two runs of the same flow inputs at 12 threads are not alike. r17 and r18 had the same cells, connections and
   locations through the tree, and global route then ended with 735,769 and 735,774 vias and 4,413 and 4,420 hold
-  buffers; r18's router database had 39 slew misses against r17's 6 (runs/r18). The cause inside global route is not
-  traced.
+  buffers; r18's router database had 39 slew misses against r17's 6 (runs/r18). r19, on the same placement and tree,
+  ended global route with 62,525 standard cells against 62,531 and 62,538 (runs/r19). The cause inside global route
+  is not traced.
 - The resizer's printed count of hold buffers can differ from the cells it leaves: 45 printed at r16's global route,
   where the database gained 2,779 (r17: 65 printed, 2,568 gained), and 187 against 1,730 on r08's database
   (runs/r12). The project counts hold buffers from the database.
 - No placement check looks at the grid's pin strips (design review PG-1). The hook's stop on a rail that meets no
   strap of its net fires on a planted rail piece in `make bad-inputs` (tests/cases/grid_rail_without_strap.tcl).
 - The boundary timing model's clock-to-output arcs leave out the wire between an output's driver and its pin. With
-  the output buffers at their pins (commit b7e3e99) the arcs agree within 2.19 ps (r17); a buffer moved away from its
+  the output buffers at their pins (commit b7e3e99) the arcs agree within 1.84 ps (r19); a buffer moved away from its
   pin would bring the error back.
 
 ## Use
@@ -190,7 +181,7 @@ before commit 1041c29).
 |---|---|
 | `make synth`, `make placement`, `make cts`, `make grt`, `make route`, `make final` | flow stages, each in a make of its own with the banned-cell and Vt report of its netlist; `make place` stops after global placement, as CI does |
 | `make patch` | the post-route stage of make signoff on the router's database and its extraction: registers far from their leaf buffer moved to a nearer leaf, threshold swaps, the resizer's slew and hold repairs, a buffer at the driver of each net still over a limit, and the changed nets routed by an incremental global route and the detailed router over the whole database; a second round when its extraction still shows a slew or capacitance miss off the clock nets (ports included) or a hold miss |
-| `make signoff` | route, the post-route stage, finishing and GDS, the views, the own checks, the whole sign-off (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) and the hand-off folder with its views check |
+| `make signoff` | route, the post-route stage, finishing and GDS, the views, the own checks, the whole sign-off (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv; sign-off takes `--release` only in a run of its own, after the record) and the hand-off folder with its views check |
 | `make views`, `make views-check`, `make handoff` | hand-off views from the final database (GDS, abstract, a timing model for each corner, netlist, parasitics for each corner, the constraints of each mode), their check as the SoC reads them, and build/handoff with the sign-off reports |
 | `make reset-order` | power-up with presetn at its shortest and rst_n released first, from two-state power-up values (RTL simulation) |
 | `make clock-report` | the tree's arrivals at flops, gates and SRAM clock pins, and the hold buffers by the pins they drive |
