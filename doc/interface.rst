@@ -387,13 +387,14 @@ The core copies MODE and FILL_BASE at the first edge at which it sees a transfer
 clears READY. ``req_ready`` and ``fill_tready`` are loaded with 0 at the next edge, so a gather or beat can still be
 accepted at that edge. Gathers already accepted respond in the old mode, and beats already accepted are written in the
 old layout from the old position. When the queue, pipeline and fill buffer are empty and ``req_ready`` and
-``fill_tready`` are both 0, the core applies its copy at one edge, and never earlier than two edges after the copy.
-STATUS.COPIES takes the new code, CHANGE_PENDING clears, READY sets, the fill position restarts at the new FILL_BASE at
-the next edge, and ``req_ready`` and ``fill_tready`` follow their normal rules again from that edge. A fill packet cut
-by the change goes on at the new FILL_BASE. Each gather therefore uses the mode applied at the edge it was accepted, and
-no gather or beat is inside while the mode changes. For example, if a busy unit drains after the copy and its last
-response is sampled at edge r, the core applies at r+1, STATUS.READY is 1 after r+1, and ``req_ready`` and
-``fill_tready`` are sampled 1 again from r+3.
+``fill_tready`` are both 0, the core applies its copy at one edge, never earlier than the edge after the copy, and never
+earlier than two edges after it if STATUS.READY was 1 before the copy. STATUS.COPIES takes the new code, CHANGE_PENDING
+clears, READY sets, the fill position restarts at the new FILL_BASE at the next edge, and ``req_ready`` and
+``fill_tready`` follow their normal rules again from that edge. A fill packet cut by the change goes on at the new
+FILL_BASE. Each gather therefore uses the mode applied at the edge it was accepted, and no gather or beat is inside
+while the mode changes. For example, if a busy unit drains after the copy and its last response is sampled at edge r,
+the core applies at r+1, STATUS.READY is 1 after r+1, and ``req_ready`` and ``fill_tready`` are sampled 1 again from
+r+3.
 
 Resets
 ======

@@ -303,9 +303,9 @@ already sees. The core copies the bundle in the first cycle it sees the request 
 side drops the request when the acknowledge arrives. A further MODE or FILL_BASE write waits on ``apb_pready`` while a
 transfer is open or closing.
 
-From its copy the core holds ``req_ready`` and ``fill_tready`` low until the queue, pipeline and fill buffer are empty,
-and then applies the new mode and base. A mode therefore changes only with no gather or beat inside, and each gather
-uses the mode that was applied when it was accepted.
+From the edge after its copy the core holds ``req_ready`` and ``fill_tready`` low until the queue, pipeline and fill
+buffer are empty, and then applies the new mode and base. A mode therefore changes only with no gather or beat inside,
+and each gather uses the mode that was applied when it was accepted.
 
 A core register read launches its own request and loads the register select beside it, held until the next launch.
 The core takes the selected word into a read data register as it sees the request and acknowledges, and the APB side
