@@ -133,9 +133,13 @@ PATCH_STAMP := $(FLOW_RESULTS)/5_5_patch.sha1
 # PATCH_CLOCK_REACH um from their leaf's buffer move to a nearer leaf whose buffer's clock arrives within
 # PATCH_CLOCK_TOLERANCE ps of their own leaf buffer's. When the extraction of the stage's output still shows a slew
 # or capacitance violation off the clock nets or negative hold slack (flow/scripts/eco_again.py), the edit phase runs
-# once more on that output and its extraction (5_5_patched_1.odb keeps the first round's database). Nothing repairs
-# after the second round's extraction, and sign-off judges it.
-PATCH_HOLD_TARGET ?= 2
+# once more on that output and its extraction (5_5_patched_1.odb keeps the first round's database). The stage keeps
+# the second round's database unless its extraction fails more items than the first's, or as many with a worse
+# negative hold slack (eco_again.py --worse). Nothing repairs after the second round's extraction, and sign-off judges it.
+# The hold target leaves room for the detailed router's moves: on r19's database an endpoint that the stage did not
+# touch went from +4.17 ps on the router's extraction to +1.17 ps on the stage's, while the stage's repair had
+# estimated +4.1 ps over all endpoints, so the earlier target of 2 ps left 1.2 ps at sign-off.
+PATCH_HOLD_TARGET ?= 6
 PATCH_SETUP_RESERVE ?= 5
 PATCH_SLEW_MARGIN ?= 5
 PATCH_CAP_MARGIN ?= 5
@@ -166,7 +170,11 @@ patch: cell-list
 	      ECO_REROUTE_REPORT=$$(test -f $(PATCH_ROUND_REPORT) && echo $(PATCH_ROUND_REPORT)) $(PATCH_EDIT_VARS) $(PATCH_RUN) RUN_LOG_NAME_STEM=5_5_patch_edit_2 && \
 	    ECO_PHASE=extract ECO_INPUT=5_5_patched.odb ECO_SPEF=eco_patch_after_2.spef $(PATCH_RUN) \
 	      RUN_LOG_NAME_STEM=5_5_patch_after_2 && \
-	    { python3 flow/scripts/eco_again.py $(FLOW_RESULTS)/eco_patch_after_2.spef.status; test $$? -le 1; }; \
+	    { python3 flow/scripts/eco_again.py $(FLOW_RESULTS)/eco_patch_after_2.spef.status; test $$? -le 1; } && \
+	    { python3 flow/scripts/eco_again.py --worse $(FLOW_RESULTS)/eco_patch_after.spef.status \
+	        $(FLOW_RESULTS)/eco_patch_after_2.spef.status; worse=$$?; true; } && \
+	    if test $$worse -eq 0; then cp $(FLOW_RESULTS)/5_5_patched_1.odb $(FLOW_RESULTS)/5_5_patched.odb; \
+	    else test $$worse -eq 1; fi; \
 	  else test $$again -eq 1; fi && \
 	  cp $(FLOW_RESULTS)/5_5_patched.odb $(FLOW_RESULTS)/5_2_route.odb && \
 	  sha1sum $(FLOW_RESULTS)/5_2_route.odb > $(PATCH_STAMP) || exit 1; fi

@@ -9,7 +9,8 @@
 #           the changed nets and of the nets in the router's violation report (ECO_REROUTE_REPORT), routes them by
 #           an incremental global route, and runs the detailed router over the whole database with every other wire
 #           kept, which it may move. Writes ECO_OUTPUT. Nets that repair_design leaves over a limit get a buffer at
-#           their driver before the hold repair (eco_buffer_limit_nets).
+#           their driver before the hold repair (eco_buffer_limit_nets); once a buffer is in, the nets that the
+#           stage changes are timed on placement wires until the next extraction.
 # Routing the changes around held wires instead, which the router cannot move, left 765 routing violations after a
 # 38-cell patch (runs/r14). Figures printed before the extraction of ECO_OUTPUT are estimates.
 

@@ -265,13 +265,31 @@ proc eco_net_slew_ratio {net_name} {
   return $worst
 }
 
+# A cell named by DONT_USE_CELLS, whose glob patterns set_dont_use reads as well
+proc eco_is_dont_use {master} {
+  if {[info exists ::env(DONT_USE_CELLS)]} {
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $master]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Nets still over a slew or capacitance limit once repair_design has run get a buffer at their driver, which then
 # drives only the buffer's input. On r18's extraction repair_design found a scan flop's QN net (3 pins, up to 0.3714
 # ns at SS) and left it, in both rounds. A buffer leaves the flop and its clock leaf as they are, where a larger flop
-# would have its clock net routed again after hold repair. The new wires are not known until the next extraction,
-# so the buffer is sized from the measured net: BUFx4 to BUFx12, at least one and a half times the driver's drive
-# for each unit of the net's slew ratio, in the driver's threshold flavour. Nets driven by a clock cell or a port
-# are left, and so is a net that would need more than BUFx12.
+# would have its clock net routed again after hold repair. The buffer is sized from the measured net: the smallest
+# BUFx4 to BUFx24 in the driver's threshold flavour that DONT_USE_CELLS allows and that has at least one and a half
+# times the driver's drive for each unit of the net's slew ratio. Nets driven by a clock cell, a port or a
+# synchroniser stage are left (a buffer between two stages would eat the settling time), and so is a net that would
+# need more than the largest buffer.
+# Both nets of each buffer are then estimated on placement wires, so that the hold repair that follows times them
+# (left with the extraction, the driver kept the whole wire as its load and the buffer's side had none: on a routed
+# gcd database the arrivals at the loads read 20 to 46 ps late at FF against the routed result, and within 5 ps
+# with the estimate). Placement stays the source of the parasitics of the nets that the stage changes after this.
+# A buffered net that is still over a slew or capacitance limit after the estimate is printed.
 # Returns the lines printed for the log, one a net.
 proc eco_buffer_limit_nets {} {
   set nets [dict create]
@@ -282,6 +300,7 @@ proc eco_buffer_limit_nets {} {
     }
   }
   set lines {}
+  set buffers {}
   foreach net [dict keys $nets] {
     set ratio [eco_net_slew_ratio $net]
     set drivers [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
@@ -297,32 +316,64 @@ proc eco_buffer_limit_nets {} {
         $ratio $inst]
       continue
     }
+    if {[regexp {sync} $inst]} {
+      lappend lines [format "eco: %s, %.3f of its slew limit, is driven by the synchroniser stage %s and is left" \
+        $net $ratio $inst]
+      continue
+    }
     set drive 1
     regexp {x([0-9]+)f?_ASAP7} $master -> drive
     set flavour L
     regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour
     set needed [expr {max(4, int(ceil(1.5 * $drive * max($ratio, 1.0))))}]
     set buffer ""
-    foreach strength {4 5 8 10 12} {
-      if {$strength >= $needed && [llength [get_lib_cells -quiet */BUFx${strength}_ASAP7_75t_$flavour]] > 0} {
-        set buffer BUFx${strength}_ASAP7_75t_$flavour
+    foreach strength {4 5 6f 8 10 12 12f 16f 24} {
+      set candidate BUFx${strength}_ASAP7_75t_$flavour
+      if {[string trimright $strength f] >= $needed && ![eco_is_dont_use $candidate]
+          && [llength [get_lib_cells -quiet */$candidate]] > 0} {
+        set buffer $candidate
         break
       }
     }
     if {$buffer eq ""} {
-      lappend lines [format "eco: %s, %.3f of its slew limit, would need a buffer of drive %d and is left" $net \
-        $ratio $needed]
+      lappend lines [format "eco: %s, %.3f of its slew limit, would need an allowed buffer of drive %d and is left" \
+        $net $ratio $needed]
       continue
     }
     set block [ord::get_db_block]
     lassign [[sta::sta_to_db_pin $drivers] getAvgXY] found x y
+    if {!$found} {
+      error "eco: the driver pin of $net has no location"
+    }
     set micron [$block getDbUnitsPerMicron]
     set new [insert_buffer -net $net -buffer_cell $buffer -location [list [expr {double($x) / $micron}] \
       [expr {double($y) / $micron}]] -buffer_name eco_limit_buffer -net_name eco_limit_net]
+    lappend buffers $new
     lappend lines [format "eco: %s, driven by %s (%s) at %.3f of its slew limit, gets %s %s" $net $inst $master \
       $ratio $buffer [get_full_name $new]]
   }
-  eco_vt_retime
+  if {$buffers ne ""} {
+    est::set_parasitics_src placement
+    set buffered [dict create]
+    foreach new $buffers {
+      foreach pin [get_pins -of_objects $new] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+          dict set buffered [get_full_name $net] 1
+          est::estimate_parasitic_net $net
+        }
+      }
+    }
+    eco_vt_retime
+    foreach name [eco_vt_limit_violators] {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+      if {$net ne "" && [dict exists $buffered [get_full_name $net]]} {
+        lappend lines "eco: after its buffer, $name on net [get_full_name $net] is still over a limit"
+      }
+    }
+  } else {
+    eco_vt_retime
+  }
   return $lines
 }
 
