@@ -134,8 +134,9 @@ PATCH_STAMP := $(FLOW_RESULTS)/5_5_patch.sha1
 # PATCH_CLOCK_TOLERANCE ps of their own leaf buffer's. When the extraction of the stage's output still shows a slew
 # or capacitance violation off the clock nets or negative hold slack (flow/scripts/eco_again.py), the edit phase runs
 # once more on that output and its extraction (5_5_patched_1.odb keeps the first round's database). The stage keeps
-# the second round's database unless its extraction fails more items than the first's, or as many with a worse
-# negative hold slack (eco_again.py --worse). Nothing repairs after the second round's extraction, and sign-off judges it.
+# the second round's database unless it is worse on routing violations, then negative slack, then slew and
+# capacitance violations (eco_again.py --worse). Nothing repairs after the second round's extraction, and sign-off
+# judges it.
 # The hold target leaves room for the detailed router's moves: on r19's database an endpoint that the stage did not
 # touch went from +4.17 ps on the router's extraction to +1.17 ps on the stage's, while the stage's repair had
 # estimated +4.1 ps over all endpoints, so the earlier target of 2 ps left 1.2 ps at sign-off.
@@ -151,11 +152,13 @@ PATCH_EDIT_VARS = ECO_HOLD_TARGET=$(PATCH_HOLD_TARGET) ECO_SETUP_RESERVE=$(PATCH
 	ECO_CLOCK_TOLERANCE=$(PATCH_CLOCK_TOLERANCE)
 # A further round routes the nets of the first round's own violation report again too, where the router wrote one
 PATCH_ROUND_REPORT = $(FLOW_REPORTS)/eco_route_drc.rpt
+PATCH_ROUND_1_REPORT = $(FLOW_REPORTS)/eco_route_drc_1.rpt
 
 patch: cell-list
 	test -s $(FLOW_RESULTS)/5_2_route.odb && test -f $(PATCH_REROUTE_REPORT)
 	if test -s $(PATCH_STAMP) && sha1sum --quiet -c $(PATCH_STAMP); then echo "patch: already applied"; else \
-	  rm -f $(addprefix $(FLOW_RESULTS)/,5_5_patched_1.odb eco_patch_after_2.spef eco_patch_after_2.spef.status) && \
+	  rm -f $(addprefix $(FLOW_RESULTS)/,5_5_patched_1.odb eco_patch_after_2.spef eco_patch_after_2.spef.status) \
+	    $(PATCH_ROUND_1_REPORT) && \
 	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_pre_patch.odb && \
 	  ECO_PHASE=extract ECO_INPUT=5_2_route_pre_patch.odb ECO_SPEF=eco_before.spef $(PATCH_RUN) \
 	    RUN_LOG_NAME_STEM=5_5_patch_before && \
@@ -166,13 +169,15 @@ patch: cell-list
 	  { python3 flow/scripts/eco_again.py $(FLOW_RESULTS)/eco_patch_after.spef.status; again=$$?; true; } && \
 	  if test $$again -eq 0; then \
 	    cp $(FLOW_RESULTS)/5_5_patched.odb $(FLOW_RESULTS)/5_5_patched_1.odb && \
+	    cp $(PATCH_ROUND_REPORT) $(PATCH_ROUND_1_REPORT) && \
 	    ECO_PHASE=edit ECO_INPUT=5_5_patched_1.odb ECO_SPEF=eco_patch_after.spef ECO_OUTPUT=5_5_patched.odb \
 	      ECO_REROUTE_REPORT=$$(test -f $(PATCH_ROUND_REPORT) && echo $(PATCH_ROUND_REPORT)) $(PATCH_EDIT_VARS) $(PATCH_RUN) RUN_LOG_NAME_STEM=5_5_patch_edit_2 && \
 	    ECO_PHASE=extract ECO_INPUT=5_5_patched.odb ECO_SPEF=eco_patch_after_2.spef $(PATCH_RUN) \
 	      RUN_LOG_NAME_STEM=5_5_patch_after_2 && \
 	    { python3 flow/scripts/eco_again.py $(FLOW_RESULTS)/eco_patch_after_2.spef.status; test $$? -le 1; } && \
 	    { python3 flow/scripts/eco_again.py --worse $(FLOW_RESULTS)/eco_patch_after.spef.status \
-	        $(FLOW_RESULTS)/eco_patch_after_2.spef.status; worse=$$?; true; } && \
+	        $(FLOW_RESULTS)/eco_patch_after_2.spef.status $(PATCH_ROUND_1_REPORT) $(PATCH_ROUND_REPORT); \
+	      worse=$$?; true; } && \
 	    if test $$worse -eq 0; then cp $(FLOW_RESULTS)/5_5_patched_1.odb $(FLOW_RESULTS)/5_5_patched.odb; \
 	    else test $$worse -eq 1; fi; \
 	  else test $$again -eq 1; fi && \

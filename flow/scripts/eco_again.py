@@ -1,70 +1,87 @@
 #!/usr/bin/env python3
 """Decides whether the post-route stage runs a further round on its own output, and which round it keeps.
 
-Reads the status lines that the stage's extract phase writes beside its extraction (eco_route.tcl):
+Reads the status line that the stage's extract phase writes beside its extraction (eco_route.tcl):
 
-    slew N capacitance N hold PS
+    slew N capacitance N hold PS setup PS
 
-    eco_again.py STATUS          exit 0: a further round is due (a slew or capacitance violation, or hold slack
-                                 under 0 ps over both corners); exit 1: none is due
-    eco_again.py --worse FIRST SECOND
-                                 exit 0: the second round's result is worse than the first's, which is kept;
-                                 exit 1: the second round's result is kept
-Exit 2, in either form: a file is missing or its line can't be read, which stops the stage.
+    eco_again.py STATUS
+        exit 0: a further round is due (a slew or capacitance violation, or hold slack under 0 ps over both corners)
+        exit 1: none is due
+    eco_again.py --worse FIRST SECOND FIRST_ROUTING SECOND_ROUTING
+        exit 0: the second round's result is worse than the first's, which is kept
+        exit 1: the second round's result is kept
+Exit 2, in either form: a file is missing or can't be read, which stops the stage.
 
-A result is worse when it fails more items, counting each slew and capacitance violation and negative hold slack as
-one, or fails as many with less hold slack where that slack is negative.
+The rounds are compared on the detailed router's violations first (its report of each round), then on the sum of
+negative hold and setup slack, then on the count of slew and capacitance violations.
 """
 import re
 import sys
 
-LINE = re.compile(r"^slew (\d+) capacitance (\d+) hold (-?\d+(?:\.\d+)?)$")
+LINE = re.compile(r"^slew (\d+) capacitance (\d+) hold (-?\d+(?:\.\d+)?) setup (-?\d+(?:\.\d+)?)$")
 
 
 class StatusError(Exception):
     pass
 
 
-def read_status(path):
+def read_lines(path):
     try:
         with open(path) as stream:
-            lines = [line.strip() for line in stream if line.strip()]
+            return stream.read().splitlines()
     except OSError as error:
         raise StatusError(str(error))
+
+
+def read_status(path):
+    lines = [line.strip() for line in read_lines(path) if line.strip()]
     match = LINE.match(lines[0]) if len(lines) == 1 else None
     if not match:
         raise StatusError(f"{path} does not hold one status line: {lines!r}")
-    return int(match[1]), int(match[2]), float(match[3])
+    return int(match[1]), int(match[2]), float(match[3]), float(match[4])
 
 
-def badness(status):
-    slew, capacitance, hold = status
-    return slew + capacitance + (1 if hold < 0 else 0), -min(hold, 0.0)
+def routing_violations(path):
+    """Markers in a detailed router's report: a 'violation type:' line, then indented lines"""
+    count = 0
+    for number, line in enumerate(read_lines(path), 1):
+        if line.startswith("violation type:"):
+            count += 1
+        elif line.strip() and not line[0].isspace():
+            raise StatusError(f"{path} line {number} is not part of a violation: {line!r}")
+    return count
 
 
 def describe(status):
-    slew, capacitance, hold = status
-    return f"{slew} slew and {capacitance} capacitance violations, hold {hold:+.2f} ps"
+    slew, capacitance, hold, setup = status
+    return f"{slew} slew and {capacitance} capacitance violations, hold {hold:+.2f} ps, setup {setup:+.2f} ps"
 
 
 def main(argv):
     try:
         if len(argv) == 2:
             status = read_status(argv[1])
-            slew, capacitance, hold = status
+            slew, capacitance, hold, _ = status
             again = slew > 0 or capacitance > 0 or hold < 0
             print(f"eco_again: {describe(status)}: " + ("a further round is due" if again else "no further round"))
             return 0 if again else 1
-        if len(argv) == 4 and argv[1] == "--worse":
-            first, second = read_status(argv[2]), read_status(argv[3])
-            worse = badness(second) > badness(first)
-            print(f"eco_again: first round {describe(first)}, second round {describe(second)}: "
-                  + ("the first round is kept" if worse else "the second round is kept"))
+        if len(argv) == 6 and argv[1] == "--worse":
+            rounds = []
+            for status_path, routing_path in ((argv[2], argv[4]), (argv[3], argv[5])):
+                status = read_status(status_path)
+                slew, capacitance, hold, setup = status
+                routing = routing_violations(routing_path)
+                rounds.append((routing, -min(hold, 0.0) - min(setup, 0.0), slew + capacitance))
+                print(f"eco_again: round {len(rounds)}: {routing} routing violations, {describe(status)}")
+            worse = rounds[1] > rounds[0]
+            print("eco_again: " + ("the first round is kept" if worse else "the second round is kept"))
             return 0 if worse else 1
     except StatusError as error:
         print(f"eco_again: {error}", file=sys.stderr)
         return 2
-    print("usage: eco_again.py STATUS | eco_again.py --worse FIRST SECOND", file=sys.stderr)
+    print("usage: eco_again.py STATUS | eco_again.py --worse FIRST SECOND FIRST_ROUTING SECOND_ROUTING",
+          file=sys.stderr)
     return 2
 
 

@@ -9,8 +9,7 @@
 #           the changed nets and of the nets in the router's violation report (ECO_REROUTE_REPORT), routes them by
 #           an incremental global route, and runs the detailed router over the whole database with every other wire
 #           kept, which it may move. Writes ECO_OUTPUT. Nets that repair_design leaves over a limit get a buffer at
-#           their driver before the hold repair (eco_buffer_limit_nets); once a buffer is in, the nets that the
-#           stage changes are timed on placement wires until the next extraction.
+#           their driver before the hold repair (eco_buffer_limit_nets).
 # Routing the changes around held wires instead, which the router cannot move, left 765 routing violations after a
 # 38-cell patch (runs/r14). Figures printed before the extraction of ECO_OUTPUT are estimates.
 
@@ -57,12 +56,13 @@ if {$phase eq "extract"} {
     read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
   }
   eco_report "$::env(ECO_INPUT) on its extraction"
-  # What a further round of the stage would repair, read by flow.mk: slew and capacitance violations off the clock
-  # nets and the worst hold slack (ps) over both corners
+  # What a further round of the stage would repair, and what judges a round against the one before, read by flow.mk:
+  # slew and capacitance violations off the clock nets and the worst hold and setup slack (ps) over both corners
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set status [open $::env(RESULTS_DIR)/$::env(ECO_SPEF).status w]
-  puts $status [format "slew %d capacitance %d hold %.2f" [eco_limit_count -max_slew] \
-    [eco_limit_count -max_capacitance] $hold]
+  puts $status [format "slew %d capacitance %d hold %.2f setup %.2f" [eco_limit_count -max_slew] \
+    [eco_limit_count -max_capacitance] $hold $setup]
   close $status
   report_checks -path_delay max -group_path_count 3 -format end
   report_checks -path_delay min -group_path_count 3 -format end
@@ -111,6 +111,20 @@ foreach line $buffered {
   puts $line
 }
 puts "eco: [llength $buffered] nets over a limit after repair_design"
+
+# A new cell's nets have no wires, and the resizer then times them and its own hold buffers' nets without any
+# (left with the extraction, the arrivals at a buffered net's loads read 20 to 46 ps late at FF on a routed gcd
+# database, and within 5 ps once estimated). Every net changed so far goes on placement wires until the next
+# extraction, and so do the hold repair's changes.
+if {![design_is_routed]} {
+  est::set_parasitics_src placement
+  lassign [eco_changes $block $places_before $pins_before] moved dirty
+  foreach name $dirty {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+  eco_vt_retime
+  puts "eco: [llength $dirty] changed nets timed on placement wires"
+}
 eco_report "after buffers on nets over a limit"
 repair_timing_helper -hold
 eco_report "after hold repair"

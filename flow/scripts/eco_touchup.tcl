@@ -1,6 +1,6 @@
 # Helpers of the post-route stage, sourced by eco_route.tcl: clock leaf moves before the repairs, snapshots of
-# placement and connectivity to find what the edits changed, and timing reports. Nets that change get the resizer's
-# wire-load estimate until the next extraction, so every figure printed here is an estimate, and sign-off judges the
+# placement and connectivity to find what the edits changed, and timing reports. Nets that change are timed on
+# estimated wires until the next extraction, so every figure printed here is an estimate, and sign-off judges the
 # result.
 
 proc eco_is_register {iterm} {
@@ -282,14 +282,9 @@ proc eco_is_dont_use {master} {
 # ns at SS) and left it, in both rounds. A buffer leaves the flop and its clock leaf as they are, where a larger flop
 # would have its clock net routed again after hold repair. The buffer is sized from the measured net: the smallest
 # BUFx4 to BUFx24 in the driver's threshold flavour that DONT_USE_CELLS allows and that has at least one and a half
-# times the driver's drive for each unit of the net's slew ratio. Nets driven by a clock cell, a port or a
-# synchroniser stage are left (a buffer between two stages would eat the settling time), and so is a net that would
-# need more than the largest buffer.
-# Both nets of each buffer are then estimated on placement wires, so that the hold repair that follows times them
-# (left with the extraction, the driver kept the whole wire as its load and the buffer's side had none: on a routed
-# gcd database the arrivals at the loads read 20 to 46 ps late at FF against the routed result, and within 5 ps
-# with the estimate). Placement stays the source of the parasitics of the nets that the stage changes after this.
-# A buffered net that is still over a slew or capacitance limit after the estimate is printed.
+# times the driver's drive for each unit of the net's slew ratio. Nets driven by a clock cell or a port are left, and
+# so is a net from one synchroniser stage to the next, since a buffer there would eat the settling time, and a net
+# that would need more than the largest buffer. The caller times the new nets (eco_route.tcl).
 # Returns the lines printed for the log, one a net.
 proc eco_buffer_limit_nets {} {
   set nets [dict create]
@@ -300,7 +295,6 @@ proc eco_buffer_limit_nets {} {
     }
   }
   set lines {}
-  set buffers {}
   foreach net [dict keys $nets] {
     set ratio [eco_net_slew_ratio $net]
     set drivers [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
@@ -316,9 +310,18 @@ proc eco_buffer_limit_nets {} {
         $ratio $inst]
       continue
     }
+    set next_stage ""
     if {[regexp {sync} $inst]} {
-      lappend lines [format "eco: %s, %.3f of its slew limit, is driven by the synchroniser stage %s and is left" \
-        $net $ratio $inst]
+      foreach load [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"] {
+        set load_inst [get_full_name [get_cells -of_objects $load]]
+        if {[get_name $load] eq "D" && [regexp {sync} $load_inst]} {
+          set next_stage $load_inst
+        }
+      }
+    }
+    if {$next_stage ne ""} {
+      lappend lines [format "eco: %s, %.3f of its slew limit, joins synchroniser stages %s and %s and is left" \
+        $net $ratio $inst $next_stage]
       continue
     }
     set drive 1
@@ -348,32 +351,10 @@ proc eco_buffer_limit_nets {} {
     set micron [$block getDbUnitsPerMicron]
     set new [insert_buffer -net $net -buffer_cell $buffer -location [list [expr {double($x) / $micron}] \
       [expr {double($y) / $micron}]] -buffer_name eco_limit_buffer -net_name eco_limit_net]
-    lappend buffers $new
     lappend lines [format "eco: %s, driven by %s (%s) at %.3f of its slew limit, gets %s %s" $net $inst $master \
       $ratio $buffer [get_full_name $new]]
   }
-  if {$buffers ne ""} {
-    est::set_parasitics_src placement
-    set buffered [dict create]
-    foreach new $buffers {
-      foreach pin [get_pins -of_objects $new] {
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net ne ""} {
-          dict set buffered [get_full_name $net] 1
-          est::estimate_parasitic_net $net
-        }
-      }
-    }
-    eco_vt_retime
-    foreach name [eco_vt_limit_violators] {
-      set net [get_nets -quiet -of_objects [get_pins $name]]
-      if {$net ne "" && [dict exists $buffered [get_full_name $net]]} {
-        lappend lines "eco: after its buffer, $name on net [get_full_name $net] is still over a limit"
-      }
-    }
-  } else {
-    eco_vt_retime
-  }
+  eco_vt_retime
   return $lines
 }
 
