@@ -8,8 +8,8 @@ split clock gates and the reset hold, given the requirements, the specification 
 from a review of a proposed split of the free-running tree's wide leaf nets, given the same documents and the change,
 which led to its withdrawal. PS-1 to PS-8 came from a review of the post-route stage that routes its changes with the
 detailed router over the whole database and moves far registers to a nearer leaf, given the same documents and the
-change, PS-9 to PS-12 from a review of its repairs of nets left over a limit and its second round, and PS-13 to PS-16
-from a review of the buffered version. PG-1 to PG-6 came from a review of the grid change that keeps supply stacks out
+change, PS-9 to PS-12 from a review of its repairs of nets left over a limit and its second round, PS-13 to PS-16
+from a review of the buffered version, and PS-17 to PS-22 from a review of the fixes for those. PG-1 to PG-6 came from a review of the grid change that keeps supply stacks out
 of the SRAM pin-edge corners, given the same documents and the change. Each finding below has the case that failed,
 its severity, the fix now in the Grimma-TLU specification, and the test or run that covers it. Bench runs are named by
 their ``+test`` value.
@@ -311,30 +311,79 @@ their ``+test`` value.
        wire and its driver keeps the old load. On gcd the arrival at a load read 20 to 46 ps late at FF against the
        routed result, so the hold repair that follows overstates hold slack through the buffered nets.
      - high
-     - None in release 1.1. The second round's extraction and hold repair catch a hold miss once. The planned fix
-       estimates both nets on placement wires after the buffers (on gcd within 5 ps of the routed arrivals).
-     - the stage's after-extraction report and sign-off's hold check on each full run
+     - Once a new cell has left nets without wires, every net changed so far goes on placement wires, and so do the
+       hold repair's own changes, until the next extraction (PS-18). On gcd the estimated arrivals at the buffered
+       nets' loads came within 5 ps of the routed ones.
+     - a trial on r19's routed database with the slew limit lowered to 250 ps (125 buffers, 250 nets estimated, no
+       routing); the stage's after-extraction report and sign-off's hold check on each full run
    * - PS-14
      - The second round replaces the first even when its result is worse, and starts for misses that it cannot
        repair (ports, nets with several drivers, nets that would need more than BUFx12).
      - medium
-     - None in release 1.1. The planned fix keeps the better of the two databases and skips a round with nothing
-       to repair.
+     - The stage keeps the first round's database when the second's is worse (PS-17). A round with nothing it can
+       repair still runs, which costs time only.
      - the stage's logs on each full run
    * - PS-15
      - A buffer that cannot be legalised with every other cell locked stops the stage (DPL-0036 on gcd at 90%
        utilization with 19 buffers), and the pin location's found flag is not checked.
      - low
-     - None in release 1.1. r17 and r18 left 0 and 1 such nets in a core at about 60% utilization.
+     - A driver pin without a location now stops the stage with its own message. A legalisation failure still stops
+       the stage. The 250 ps trial on r19's database legalised 132 new cells with every other cell locked, moving
+       none more than 10 um.
      - the stage's log on each full run
    * - PS-16
      - The buffer choice does not read DONT_USE_CELLS, a driver of x8 or more is always left, the buffer's
        capacitance limit is not compared with the load, and synchroniser stages and port registers are not kept
        out as they are from leaf moves (PS-3).
      - low
-     - None in release 1.1. BUFx4 to BUFx12 in every flavour are approved, and the cell report counts banned cells
-       on every netlist.
-     - scripts/cell_report.py on each full run; the stage's log
+     - The buffer choice skips cells that DONT_USE_CELLS names and reaches BUFx24, and a net from one synchroniser
+       stage to the next is left (PS-19). Port registers are buffered, since a buffer leaves their clock leaf, which
+       PS-3 protects, as it is. The buffer's own capacitance limit is still not compared with the load before it
+       goes in. The stage's report after the estimate counts what is left over a limit.
+     - scripts/cell_report.py on each full run; the stage's log; on gcd with BUFx4 and BUFx8 added to the
+       don't-use list, the buffer choice took BUFx5 and BUFx10
+   * - PS-17
+     - The first fix for PS-14 counted a hold miss as one item and used its depth only to break a tie, so a second
+       round with one slew pin and hold at -40 ps was kept over a first with three slew pins and hold at +1 ps.
+       Setup and the detailed router's violations were not compared.
+     - high
+     - The rounds are compared on the router's violations, then the sum of negative setup and hold slack, then the
+       slew and capacitance violations. The status line carries setup, and the first round's router report is kept
+       for the comparison. A status line or report that can't be read stops the stage.
+     - the stage's log on each full run; the make recipe with stub phases in six cases (kept, replaced, worse
+       routing, deeper hold, unreadable report, short status line)
+   * - PS-18
+     - The first fix for PS-13 estimated only the limit buffers' nets. Nets that repair_design changed kept their
+       old or no wires, and when repair_design added a cell but no limit buffer followed, the resizer timed its hold
+       buffers with no wire at all (EST-0027 on gcd).
+     - medium
+     - The switch to placement wires follows any new cell, whoever put it in, and covers every changed net. With no
+       new cell the resizer times its own hold buffers on incremental global routes, as in release 1.1.
+     - on gcd, the hold buffer's net read 0.102 fF of wire after the fix, against none before
+   * - PS-19
+     - The first fix for PS-16 left every net driven by a synchroniser stage, so the output stages that feed logic
+       (three of them already upsized by the flow in r19) would stay over a limit that the stage buffered before.
+     - medium
+     - Only a net that feeds another synchroniser stage's D pin is left.
+     - the stage's log on each full run
+   * - PS-20
+     - A buffer is estimated at its driver's pin, and legalisation may move it (up to 10 um in the 250 ps trial)
+       with no new estimate.
+     - low
+     - None. The stage's own extraction after routing times it, and a miss there starts the second round.
+     - the stage's after-extraction report
+   * - PS-21
+     - When the first round is kept, the second round's extraction, status line, router report and log stay in
+       the build folder and describe a database that was dropped.
+     - low
+     - None. The stage's log says which round was kept.
+     - the stage's log
+   * - PS-22
+     - The hold target also sets the hold slack that a slew swap must leave, so at 6 ps fewer slew swaps are made.
+     - low
+     - Stated beside the target in the flow. repair_design and the limit buffers take the slew misses that the swaps
+       leave.
+     - the stage's log on each full run
    * - PG-1
      - The specification still said that each crossing has one stack, the strip's sizes sat in the script, and the
        records did not give the change's IR drop.

@@ -528,15 +528,19 @@ whose clock arrives within 25 ps of its own leaf buffer's, and the move is undon
 under 5 ps. Port registers and synchroniser stages keep their leaf. The free-running tree's leaves are not balanced
 to one another: one level-2 net reaches eight leaf buffers 57 to 81 um away, whose registers are clocked about 90 ps
 after the other leaves' at SS (runs/r15), so a move by distance alone could shift a clock by over 100 ps.
-Cells on hold paths go to a slower threshold flavour where setup keeps 5 ps, drivers of slew misses go to a faster
-one, and the resizer buffers what the swaps leave. A net that is still over a limit then gets a buffer at its
-driver, BUFx4 to BUFx12 by its measured slew, so a register keeps its cell. A net that would need more, or has more
-than one driver, is left and reported. The new cells are
-legalised with every other cell fixed, and the changed nets, with those of the router's last violations, are routed
-by an incremental global route and the detailed router over the whole database, which keeps the other wires but may
-move them. Routing such changes around held wires, which the router cannot move, left shorts and spacing errors in
-every attempt (runs/r12 to runs/r14). The stage extracts its result, and if a slew or capacitance violation off the
-clock nets or a hold miss remains, it runs its repairs and routing once more on that extraction.
+Cells on hold paths below 6 ps go to a slower threshold flavour where setup keeps 5 ps, drivers of slew misses go
+to a faster one where hold keeps 6 ps, and the resizer buffers what the swaps leave. A net that is still over a limit
+then gets a buffer at its driver, BUFx4 to BUFx24 by its measured slew, so a register keeps its cell. A net that
+would need more, has more than one driver or joins two synchroniser stages is left and reported. Once a new cell is
+in, every changed net is timed on placement wires until the next extraction, since the resizer would otherwise time
+the new nets with no wire at all. Hold is repaired to 6 ps, because the detailed router moves wires that the stage
+did not touch (r19 lost 3 ps on an untouched endpoint). The new cells are legalised with every other cell fixed,
+and the changed nets, with those of the router's last violations, are routed by an incremental global route and the
+detailed router over the whole database, which keeps the other wires but may move them. Routing such changes around
+held wires, which the router cannot move, left shorts and spacing errors in every attempt (runs/r12 to runs/r14).
+The stage extracts its result, and if a slew or capacitance violation off the clock nets or a hold miss remains, it
+runs its repairs and routing once more on that extraction. It keeps the second result unless that has more routing
+violations, more negative slack or more limit violations, in that order, than the first.
 
 Main sizes and margins
 ======================

@@ -139,7 +139,8 @@ PATCH_STAMP := $(FLOW_RESULTS)/5_5_patch.sha1
 # judges it.
 # The hold target leaves room for the detailed router's moves: on r19's database an endpoint that the stage did not
 # touch went from +4.17 ps on the router's extraction to +1.17 ps on the stage's, while the stage's repair had
-# estimated +4.1 ps over all endpoints, so the earlier target of 2 ps left 1.2 ps at sign-off.
+# estimated +4.1 ps over all endpoints, so the earlier target of 2 ps left 1.2 ps at sign-off. The slew swaps keep
+# the same hold slack, so at 6 ps fewer of them are allowed and more slew misses go to repair_design.
 PATCH_HOLD_TARGET ?= 6
 PATCH_SETUP_RESERVE ?= 5
 PATCH_SLEW_MARGIN ?= 5
