@@ -315,7 +315,8 @@ their ``+test`` value.
        hold repair's own changes, until the next extraction (PS-18). On gcd the estimated arrivals at the buffered
        nets' loads came within 5 ps of the routed ones.
      - a trial on r19's routed database with the slew limit lowered to 250 ps (125 buffers, 250 nets estimated, no
-       routing); the stage's after-extraction report and sign-off's hold check on each full run
+       routing); r20, where one limit buffer went in, its path read hold +4.1 ps on placement wires and was
+       repaired to +6.4 ps, and sign-off read +6.3 ps at FF
    * - PS-14
      - The second round replaces the first even when its result is worse, and starts for misses that it cannot
        repair (ports, nets with several drivers, nets that would need more than BUFx12).

@@ -8,7 +8,7 @@ register file, and takes the fill stream and APB on its south edge. Its ports an
 Grimma-TLU interface. The response port has no ready, and the DSP's load pipeline must take a response in each cycle
 in which ``rsp_valid`` is 1.
 
-The figures below come from the release run of release 1.1, runs/r19 (``make signoff`` from a clean checkout), and
+The figures below come from the release run of release 1.2, runs/r20 (``make signoff`` from a clean checkout), and
 from the views check on that run's database (``make views-check``). Sign-off of that database passes. Where a figure
 rests on the typical-only SRAM model it is marked as an estimate.
 
@@ -130,34 +130,34 @@ insertion delay below. The port registers lie within the given distance of the m
      - port registers (ps)
    * - ``clk``
      - SS
-     - 207.4
-     - 312.1
-     - 332.9
-     - 42.3
+     - 205.9
+     - 310.9
+     - 333.3
+     - 43.3
    * - ``clk``
      - FF
-     - 136.6
-     - 194.4
-     - 232.5
-     - 39.6
+     - 135.3
+     - 193.6
+     - 233.0
+     - 40.6
    * - ``pclk``
      - SS
-     - 59.9
-     - 93.9
-     - 90.8
-     - 14.5
+     - 59.1
+     - 92.2
+     - 88.7
+     - 13.7
    * - ``pclk``
      - FF
-     - 37.9
-     - 58.4
-     - 66.8
-     - 14.2
+     - 37.4
+     - 57.5
+     - 65.3
+     - 13.4
 
-The mean and the port registers' distance from it come from sign-off's clocks check in r19, which applies its late
-derate to the arrivals, and the earliest and latest arrival from the views check on r19's database, which applies
+The mean and the port registers' distance from it come from sign-off's clocks check in r20, which applies its late
+derate to the arrivals, and the earliest and latest arrival from the views check on r20's database, which applies
 none, as the models carry none; that is why the mean of ``pclk`` at SS lies above the latest. The earliest and
-latest equal the models' clock tree arcs. The ``clk`` port registers stay within the 62.5 ps limit by 20.2 ps at SS
-and 22.9 ps at FF, the farthest being ``gather_pipe.u_response.g_group[1].data_q[18]`` (r16: 4.1 ps at FF; r15
+latest equal the models' clock tree arcs. The ``clk`` port registers stay within the 62.5 ps limit by 19.2 ps at SS
+and 21.9 ps at FF, the farthest being ``gather_pipe.u_response.g_group[1].data_q[18]`` (r16: 4.1 ps at FF; r15
 missed it by 2.6 ps at 7 registers).
 
 M7 reservation
@@ -168,7 +168,7 @@ router's M7 grid, x = 0.016 + 0.064k um from the die origin (the lower left corn
 first reserved track is at x = 0.144 um and the last at 184.848 um, 963 tracks every 0.192 um. The LEF abstract
 obstructs all of M7 but an opening of 0.096 um centred on each reserved track, so a top wire there must have the
 minimum width of 0.032 um. The block's own router is kept off these tracks, and ``scripts/check_m7.py`` found no block
-wire or via on them in r19. The block's via stacks from its M9 straps down to the cells stand between the reserved
+wire or via on them in r20. The block's via stacks from its M9 straps down to the cells stand between the reserved
 tracks.
 
 Power
@@ -178,7 +178,7 @@ The block's supply pins are its M9 straps, 34 for VDD and 34 for VSS. They are 1
 the block, and alternate every 2.7 um, so each rail repeats every 5.4 um. M8 carries the block's horizontal straps and
 appears in the abstract as an obstruction. Signals stay on M1 to M7.
 
-On the bench's workload at TT the block takes 56.74 mW, of which 36.83 mW is in the 16 banks (sign-off power, r19, an
+On the bench's workload at TT the block takes 56.74 mW, of which 36.83 mW is in the 16 banks (sign-off power, r20, an
 estimate). The kit's SRAM Liberty charges 1.345 pJ a clock edge and 129 uW of leakage, about 2.3 mW a bank at 800 MHz,
 which is above the 1.5 mW a macro that the requirement assumes. We suggest the SoC power budget takes 2.3 mW a bank as
 well.
@@ -195,15 +195,15 @@ the SoC's grid down to the block's M9 pins. The block's own share is measured wi
      - left to the SoC at each block
      - limit
    * - VDD
-     - 1.17% (8.16 mV)
+     - 1.17% (8.18 mV)
      - 1.83% (12.8 mV)
      - 3% (21 mV at 0.7 V)
    * - VSS
-     - 1.00% (6.98 mV)
-     - 2.00% (14.0 mV)
+     - 1.01% (7.07 mV)
+     - 1.99% (13.9 mV)
      - 3% (21 mV at 0.7 V)
 
-The block's drop comes from sign-off's ir check in r19 and is an estimate. The worst point of VDD is the level-2
+The block's drop comes from sign-off's ir check in r20 and is an estimate. The worst point of VDD is the level-2
 clock buffer ``clkbuf_2_0_0_clk_regs`` near (69.8, 24.3) um, and that of VSS the clock buffer ``clkbuf_4_11_0_clk``
 near (156.1, 42.9) um, beside the band-facing corner of bank 6, where the grid leaves out its stacks beside the SRAM
 pins. It holds only when the SoC feeds all 68
@@ -247,8 +247,8 @@ The views check (``scripts/check_views.py``) reads the views back as an integrat
 order, edges and layers above, the M7 obstruction to the reserved tracks, and M8 and M9 to supply shapes only. It times
 the routed database in OpenSTA with the same constraints, one corner a session, and requires every arc of both models
 to lie within 5 ps of the block's own figure, with output arcs read at the pin capacitance plus the budget load. On
-r19's database all 26 of its items pass. The input and insertion arcs agree within 0.01 ps, and the clock-to-output
-arcs within 1.84 ps at both corners (worst ``scan_out[5]``). In r15, whose placement left ``rsp_valid``'s output buffer
+r20's database all 26 of its items pass. The input and insertion arcs agree within 0.01 ps, and the clock-to-output
+arcs within 1.89 ps at both corners (worst ``scan_out[5]``). In r15, whose placement left ``rsp_valid``'s output buffer
 110 um from its pin, the models' arcs for that output were 18 to 21 ps early, because a model holds the buffer's delay
 over a lumped load without the wire's resistance. The flow now places every output buffer at its pin. Planted faults fail the check, each on its own item: a swapped pin, an
 obstructed reserved track, a setup arc moved by 20 ps, a signal pin on M9, the shift constraints replaced by those of
@@ -264,8 +264,8 @@ do not rest on it. The SRAM clock pins' loads, part of the ``clk`` tree's arriva
 Known limitations
 =================
 
-- The models give one clock-to-output figure for each edge, the latest. The earliest is up to 16.9 ps sooner at FF
-  and 28.4 ps at SS (``rsp_data[82]``, r19), and a hold check at the top on the block's outputs must keep that
+- The models give one clock-to-output figure for each edge, the latest. The earliest is up to 17.0 ps sooner at FF
+  and 28.3 ps at SS (``rsp_data[82]``, r20), and a hold check at the top on the block's outputs must keep that
   margin.
 - The input arcs are single values, taken with a sharp edge at the pin. The slew of the SoC's driver is not in them.
 - The models carry no on-chip variation. The top's derates apply to their arcs as to any cell.

@@ -245,3 +245,16 @@ Runs
      - 62,525 standard cells after global route, 62,526 final; stage: 2 swapped, 1 hold buffer, 1 register moved to
        another leaf, no limit buffer, no second round
      - r19_release_1_1.rst
+   * - release run of release 1.2: make signoff from a clean checkout (started at 821a152, stage and sign-off on
+       6c19aae), --record, then --release on the same build
+     - GDS, own checks, views and full sign-off (2 h 33 min): SIGNOFF PASS with --record (28 passed),
+       SIGNOFF PASS (29 passed) with --release; views check 26 of 26
+     - +27.7 on the router's database, +27.7 after the stage; +27.2 (signoff)
+     - 0
+     - +5.1 on the router's database, +6.3 after the stage; +6.3 (signoff)
+     - 77 after ten iterations
+     - 0 router violations after iteration 12, 0 after the stage; sign-off: routing passes, no DRC marker beyond a
+       stock block's, LVS clean
+     - 62,537 standard cells after global route, 62,542 final; stage: 5 hold and 3 slew swaps, 1 limit buffer, 3 hold
+       buffers, 1 register moved to another leaf, no second round
+     - r20_release_1_2.rst
