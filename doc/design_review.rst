@@ -9,7 +9,8 @@ from a review of a proposed split of the free-running tree's wide leaf nets, giv
 which led to its withdrawal. PS-1 to PS-8 came from a review of the post-route stage that routes its changes with the
 detailed router over the whole database and moves far registers to a nearer leaf, given the same documents and the
 change, PS-9 to PS-12 from a review of its repairs of nets left over a limit and its second round, PS-13 to PS-16
-from a review of the buffered version, and PS-17 to PS-22 from a review of the fixes for those. PG-1 to PG-6 came from a review of the grid change that keeps supply stacks out
+from a review of the buffered version, and PS-17 to PS-22 from a review of the fixes for those. PS-23 and PS-24
+came from the trial of the second round (runs/r21). PG-1 to PG-6 came from a review of the grid change that keeps supply stacks out
 of the SRAM pin-edge corners, given the same documents and the change. Each finding below has the case that failed,
 its severity, the fix now in the Grimma-TLU specification, and the test or run that covers it. Bench runs are named by
 their ``+test`` value.
@@ -351,8 +352,9 @@ their ``+test`` value.
      - The rounds are compared on the router's violations, then the sum of negative setup and hold slack, then the
        slew and capacitance violations. The status line carries setup, and the first round's router report is kept
        for the comparison. A status line or report that can't be read stops the stage.
-     - the stage's log on each full run; the make recipe with stub phases in six cases (kept, replaced, worse
-       routing, deeper hold, unreadable report, short status line)
+     - the make recipe with stub phases in six cases (kept, replaced, worse routing, deeper hold, unreadable
+       report, short status line); r21, a trial on r20's routed database under a 250 ps slew limit, where round two
+       left 58 slew pins against 87 but setup at -4.53 ps, and the stage kept round one
    * - PS-18
      - The first fix for PS-13 estimated only the limit buffers' nets. Nets that repair_design changed kept their
        old or no wires, and when repair_design added a cell but no limit buffer followed, the resizer timed its hold
@@ -385,6 +387,21 @@ their ``+test`` value.
      - Stated beside the target in the flow. repair_design and the limit buffers take the slew misses that the swaps
        leave.
      - the stage's log on each full run
+   * - PS-23
+     - Placement wires understate the routed slew of the nets that the stage changes. Under a 250 ps limit, round
+       one left 9 slew pins before routing and its extraction read 87.
+     - medium
+     - None. The second round repairs on the extraction, and sign-off judges the result. At the real 320 ps limit
+       r20 left none.
+     - runs/r21; the stage's after-extraction report on each full run
+   * - PS-24
+     - In the same trial round two's placement-wire timing read setup +27.8 ps after its repairs, and its extraction
+       read -4.53 ps at a crossbar lane register. The limit buffers and hold buffers go in with no setup check of
+       their own.
+     - medium
+     - None; the cause is not traced. The choice between rounds kept round one (PS-17). A first round that breaks
+       setup this way would go to sign-off.
+     - runs/r21; sign-off's slack check on each full run
    * - PG-1
      - The specification still said that each crossing has one stack, the strip's sizes sat in the script, and the
        records did not give the change's IR drop.

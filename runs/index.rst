@@ -258,3 +258,13 @@ Runs
      - 62,537 standard cells after global route, 62,542 final; stage: 5 hold and 3 slew swaps, 1 limit buffer, 3 hold
        buffers, 1 register moved to another leaf, no second round
      - r20_release_1_2.rst
+   * - trial of the post-route stage's second round: make patch on r20's routed database with a 250 ps slew limit
+       given to the stage alone (commit 1743547)
+     - post-route stage, two rounds (1 h 20 min); the first round kept
+     - +27.7 on the router's database; +27.8 after round one, -4.5 after round two (stage's extractions)
+     - not read
+     - +5.1; +6.35 after round one, +5.98 after round two
+     - not run
+     - 0 router violations after each round
+     - round one: 151 slew swaps, 215 repair buffers, 1 limit buffer, 5 hold buffers; round two: 6 limit buffers
+     - r21_second_round_trial.rst

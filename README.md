@@ -46,7 +46,8 @@ a second round is kept only when it is not worse than the first (design review P
 its first limit buffer in a full run, on a bank's write data net, and the placement-wire timing showed hold at +4.1 ps
 behind it, which the hold repair took to +6.4 ps. Sign-off read hold +6.3 ps at FF against r19's +1.2 ps. Part of
 that gain is global route's run-to-run variation (the router's own database read hold +5.1 ps in r20, +1.6 ps in
-r19). No second round was due, so the choice between rounds has not run in a full run.
+r19). No second round was due. A trial on r20's database under a tighter slew limit ran one, which broke setup, and
+the stage kept the first round (runs/r21).
 
 ## Targets and results
 
@@ -99,8 +100,8 @@ eight steps passing; the bad inputs have since gained the grid hook's case, 36 s
 Open: global route's overflow, 77 gcell edges at the band-facing corners of the SRAM pin edges, the project's own
 row in signoff/pending after four attempts (runs/r07, r11, r13); detailed routing clears it. The run-to-run
 differences from global route on, which left the router's hold at FF between +1.6 and +5.1 ps (r17 to r20); the
-post-route stage now repairs hold to 6 ps. The post-route stage's second round and its choice between rounds, which
-no full run has needed, and its remaining weaknesses (design review PS-14 to PS-16 and PS-20 to PS-22).
+post-route stage now repairs hold to 6 ps. The post-route stage's remaining weaknesses (design review PS-14 to PS-16 and PS-20 to
+PS-24); its second round has run only in a trial (runs/r21).
 
 Known weaknesses:
 
@@ -129,8 +130,10 @@ Known weaknesses:
 - The post-route stage judges its repairs on the router's extraction, which still holds the old wires of the nets it
   changes. It runs a second round when its own extraction shows a slew, capacitance or hold miss, and nothing repairs
   after that round (design review PS-5). In the release run r18, before the second round and the driver buffers, this
-  left 3 slew pins at SS on one scan net, and sign-off failed. The second round and the choice between rounds have
-  run only with stub phases in the make recipe (design review PS-17), since no full run has needed them. A buffer is
+  left 3 slew pins at SS on one scan net, and sign-off failed. No full run has needed the second round. In a trial on
+  r20's routed database under a tighter slew limit (runs/r21) it ran, broke setup (-4.53 ps), and the stage kept the
+  first round (design review PS-17). The trial also showed that placement wires understate the routed slew of changed
+  nets (PS-23) and that nothing checks setup before a limit or hold buffer goes in (PS-24). A buffer is
   timed at its driver's pin, not where legalisation puts it (PS-20), and a buffer's own capacitance limit is not
   checked before it goes in (PS-16). In r16, r17, r19 and r20 the stage's extraction met setup and hold (r20: +27.7
   and +6.3 ps, against sign-off's +27.2 and +6.3 ps).
