@@ -11,7 +11,7 @@ include flow/flow.mk
 -include mk/model.mk
 include mk/handoff.mk
 
-.PHONY: help ci early function model-test reset-order place-checks route-checks bad-inputs signoff signoff-after-route
+.PHONY: help ci early function model-test reset-order reset-order-faults place-checks route-checks bad-inputs signoff signoff-after-route
 
 help:
 	@echo "make ci        checks run on every landing (function, flow through global placement, early sign-off)"
@@ -23,13 +23,17 @@ help:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
-# power-up with presetn at its shortest and rst_n released first, from two-state power-up values
+# power-up with presetn at its shortest and rst_n released first, from two sets of two-state power-up values: both
+# sides out of reset, and every reset register with the port registers at 1
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RESET_ORDER_POWERUPS := out_of_reset in_reset
 reset-order:
 	mkdir -p build/reset_order
 	iverilog -g2012 -o build/reset_order/sim $(RTL_FILES) tb/sim_models.v tb/reset_order_tb.sv
-	vvp -n build/reset_order/sim | tee build/reset_order/sim.log
-	grep -q "^PASS reset order" build/reset_order/sim.log
+	for p in $(RESET_ORDER_POWERUPS); do \
+	  vvp -n build/reset_order/sim +powerup=$$p | tee build/reset_order/$$p.log; \
+	  grep -qx "PASS reset order, power-up $$p" build/reset_order/$$p.log || exit 1; \
+	done
 
 # reference model
 model-test:
@@ -59,9 +63,22 @@ route-checks:
 	python3 scripts/reset_xcheck.py $(FLOW_RESULTS)/6_final.v --core-reset-cycles 24 --work build/reset_xcheck
 	python3 scripts/reset_xcheck.py $(FLOW_RESULTS)/6_final.v --core-reset-cycles 3 --work build/reset_xcheck_early
 
-# each own check must fail on its planted bad input
+# each own check must fail on its planted bad input; the reset-order testbench on one-line RTL faults
 BAD := build/bad-inputs
-bad-inputs:
+RESET_ORDER_FAULTS := ready_reset_lost fill_tready_reset_lost rsp_valid_reset_lost apb_pready_reset_lost \
+  fill_tready_stuck_closed
+reset-order-faults:
+	mkdir -p $(BAD)
+	for f in $(RESET_ORDER_FAULTS); do \
+	  d=$(BAD)/reset_order_$$f; \
+	  python3 tests/cases/reset_order_faults.py $$f $$d || exit 1; \
+	  iverilog -g2012 -o $$d/sim $$(cat $$d/files.txt) tb/sim_models.v tb/reset_order_tb.sv || exit 1; \
+	  vvp -n $$d/sim +powerup=in_reset > $$d/sim.log; \
+	  ! grep -q "^PASS reset order" $$d/sim.log || exit 1; \
+	  grep -qF -- "$$(cat $$d/expect.txt)" $$d/sim.log || exit 1; \
+	done
+
+bad-inputs: reset-order-faults
 	mkdir -p $(BAD)
 	! $(CELL_REPORT) tests/cases/netlist_with_banned_cell.v
 	openroad -python -exit -no_splash tests/cases/floorplan_rotated_macro.py $(PLACED_ODB) $(BAD)/rotated.odb

@@ -459,7 +459,12 @@ At power-up both pins must be low together, and they can be released in either o
 above the minimum. The core runs once ``rst_n`` has risen and the APB side has left its reset, and waits for the
 transfer that follows the end of the APB reset. ``req_ready`` and ``fill_tready`` stay 0 until that transfer is
 applied in 1-copy mode with FILL_BASE 0. The four-state reset check (``scripts/reset_xcheck.py``) covers ``rst_n``
-released after 3 and after 24 ``clk`` cycles, with ``presetn`` low for 3 ``pclk`` cycles.
+released after 3 and after 24 ``clk`` cycles, with ``presetn`` low for 3 ``pclk`` cycles. The reset-order simulation
+(``make reset-order``) releases ``rst_n`` after 3 ``clk`` cycles and ``presetn`` after 3 ``pclk`` edges from two
+power-up states, one with both sides out of reset and one with every reset register and the registers behind
+``req_ready``, ``fill_tready``, ``rsp_valid`` and ``apb_pready`` at 1. It checks that all four are 0 from edge 3 of
+their clock, ``req_ready`` and ``fill_tready`` at least until the APB side has left its reset, and that both are 1 by
+300 ns.
 
 Where requests meet
 ===================

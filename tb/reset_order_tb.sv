@@ -1,7 +1,14 @@
 `timescale 1ps/1ps
 // Power-up with presetn at its shortest and rst_n released first. Flops start from legal two-state values that
-// the reset must clear: a loaded bundle (MODE 3, FILL_BASE 0x155), a pending send and both sides out of reset.
+// the reset must clear, chosen by +powerup:
+//   out_of_reset  a loaded bundle (MODE 3, FILL_BASE 0x155), a pending send and both sides out of reset
+//   in_reset      the same bundle and send, with every reset synchroniser stage and reset register at 1 (the APB
+//                 side's view of the core reset included) and the port registers behind req_ready, fill_tready,
+//                 rsp_valid and apb_pready at 1
 // The core must not leave reset before the APB side has been through its own, and must take only the reset bundle.
+// At the ports (Grimma-TLU interface, Resets), req_ready, fill_tready and rsp_valid are 0 after clk edge 3 and
+// apb_pready after pclk edge 3; req_ready and fill_tready stay 0 at least until the APB side has left its reset at
+// pclk edge 3 after presetn rises, and rsp_valid and apb_pready stay 0 throughout, since no gather or access is made.
 module reset_order_tb;
   logic clk = 0;
   logic pclk = 0;
@@ -15,6 +22,10 @@ module reset_order_tb;
   int failures = 0;
   bit apb_reset_seen = 0;
   bit core_reset_seen = 0;
+  string powerup;
+  int clk_edges = 0;
+  int pclk_edges = 0;
+  int pclk_release_edges = 0;
 
   always #625 clk = ~clk;
   initial begin
@@ -38,14 +49,38 @@ module reset_order_tb;
 
   // Power-up state
   initial begin
-    dut.core_reset_synchroniser.stage1 = 0;
-    dut.core_reset_synchroniser.stage2 = 0;
-    dut.apb_reset_synchroniser.stage1 = 0;
-    dut.apb_reset_synchroniser.stage2 = 0;
-    dut.apb_pin_synchroniser.stage1 = 0;
-    dut.apb_pin_synchroniser.stage2 = 0;
-    dut.core_reset = 0;
-    dut.apb_reset = 0;
+    if (!$value$plusargs("powerup=%s", powerup))
+      powerup = "";
+    if (powerup == "out_of_reset") begin
+      dut.core_reset_synchroniser.stage1 = 0;
+      dut.core_reset_synchroniser.stage2 = 0;
+      dut.apb_reset_synchroniser.stage1 = 0;
+      dut.apb_reset_synchroniser.stage2 = 0;
+      dut.apb_pin_synchroniser.stage1 = 0;
+      dut.apb_pin_synchroniser.stage2 = 0;
+      dut.core_reset = 0;
+      dut.apb_reset = 0;
+    end else if (powerup == "in_reset") begin
+      dut.core_reset_synchroniser.stage1 = 1;
+      dut.core_reset_synchroniser.stage2 = 1;
+      dut.apb_reset_synchroniser.stage1 = 1;
+      dut.apb_reset_synchroniser.stage2 = 1;
+      dut.apb_pin_synchroniser.stage1 = 1;
+      dut.apb_pin_synchroniser.stage2 = 1;
+      dut.apb_reset_synchroniser_core.stage1 = 1;
+      dut.apb_reset_synchroniser_core.stage2 = 1;
+      dut.apb_pin_reset_held = 1;
+      dut.core_reset = 1;
+      dut.apb_reset = 1;
+      core_reset_seen = 1;
+      dut.gather_pipe.u_queue.ready_q = 1;
+      dut.fill_engine.fill_tready = 1;
+      dut.gather_pipe.u_response.valid_q = 1;
+      dut.apb_regs.apb_pready = 1;
+    end else begin
+      $display("FAIL: +powerup is '%s', not out_of_reset or in_reset", powerup);
+      $finish;
+    end
     dut.apb_regs.mode_copies = 2'd3;
     dut.apb_regs.fill_base = 10'h155;
     dut.config_cdc.config_request = 0;
@@ -60,6 +95,10 @@ module reset_order_tb;
     dut.config_cdc.request_sync.stage1 = 0;
     dut.config_cdc.request_sync.stage2 = 0;
     dut.config_cdc.config_acknowledge = 0;
+    if (powerup == "in_reset") begin
+      dut.config_cdc.core_reset_sync.stage1 = 1;
+      dut.config_cdc.core_reset_sync.stage2 = 1;
+    end
   end
 
   // rst_n low for 3 clk cycles, presetn low at exactly three pclk edges (0.5, 10.5 and 20.5 ns)
@@ -89,16 +128,48 @@ module reset_order_tb;
       failures++;
     end
 
+  // Port levels, read between edges: clk edges counted from power-up, pclk edges from power-up and from the first
+  // that samples presetn high
+  always @(posedge clk)
+    clk_edges++;
+
+  always @(posedge pclk) begin
+    pclk_edges++;
+    if (presetn === 1'b1)
+      pclk_release_edges++;
+  end
+
+  always @(negedge clk)
+    if (clk_edges >= 3) begin
+      if (pclk_release_edges < 3 && (req_ready !== 1'b0 || fill_tready !== 1'b0)) begin
+        $display("FAIL %0.3f ns: req_ready %b fill_tready %b after clk edge %0d, before the APB side leaves reset",
+                 $time / 1000.0, req_ready, fill_tready, clk_edges);
+        failures++;
+      end
+      if (rsp_valid !== 1'b0) begin
+        $display("FAIL %0.3f ns: rsp_valid %b after clk edge %0d with no gather sent", $time / 1000.0, rsp_valid,
+                 clk_edges);
+        failures++;
+      end
+    end
+
+  always @(negedge pclk)
+    if (pclk_edges >= 3 && apb_pready !== 1'b0) begin
+      $display("FAIL %0.3f ns: apb_pready %b after pclk edge %0d with no access made", $time / 1000.0, apb_pready,
+               pclk_edges);
+      failures++;
+    end
+
   initial begin
     #300000;
-    if (req_ready !== 1'b1) begin
-      $display("FAIL: req_ready is %b after 300 ns", req_ready);
+    if (req_ready !== 1'b1 || fill_tready !== 1'b1) begin
+      $display("FAIL: req_ready is %b and fill_tready %b after 300 ns", req_ready, fill_tready);
       failures++;
     end
     if (failures == 0)
-      $display("PASS reset order");
+      $display("PASS reset order, power-up %s", powerup);
     else
-      $display("FAIL reset order, %0d failures", failures);
+      $display("FAIL reset order, power-up %s, %0d failures", powerup, failures);
     $finish;
   end
 endmodule

@@ -105,6 +105,12 @@ PS-24); its second round has run only in a trial (runs/r21).
 
 Known weaknesses:
 
+- The sign-off bench cannot set power-up values (it starts from zeros and may not reach inside the design), and
+  sign-off's mutant check proves a mutant harmless from a start of zeros. A lost reset that shows only from another
+  power-up state is therefore found only by the reset-order simulation, which sets the registers it names (the reset
+  synchronisers and registers, the port registers behind req_ready, fill_tready, rsp_valid and apb_pready, and the
+  MODE and FILL_BASE transfer) and leaves every other register unknown, as Icarus starts it. Icarus takes an unknown
+  condition as false, so a lost reset elsewhere can go unseen.
 - One control mutant survives the bench in r19's and r20's draw, an early drop of the MODE handshake request (the core's
   reset synchroniser stuck at 1 in the request-drop logic), and no behaviour that the specification fixes can see it:
   it only shortens wait states that the interface leaves free. An earlier draw also left bank 7's data register
@@ -172,10 +178,10 @@ landing:
 
     make ci
 
-It runs the reference model's unit tests, the reset-order simulation, `signoff run signoff/grimma_tlu.toml --only
+It runs the reference model's unit tests, the reset-order simulation from both of its power-up states, `signoff run signoff/grimma_tlu.toml --only
 lock,design,bench,coverage,mutants` beside the flow through global placement with the banned-cell and Vt report, the
-floorplan check on the placed database, each own check on its planted bad input, and `signoff run --early` on the
-placed database. CI has the machine's 15 cores to itself, and the two long steps run side by side at 10 threads for
+floorplan check on the placed database, each own check on its planted bad input, the reset-order simulation on five
+planted one-line RTL faults (tests/cases/reset_order_faults.py), and `signoff run --early` on the placed database. CI has the machine's 15 cores to itself, and the two long steps run side by side at 10 threads for
 sign-off and 5 for the flow. From an empty build folder, .ci/run with an empty HOME passed in 7 min 52 s at commit
 ca05569 (all eight steps, the machine otherwise idle), in 7 min 41 s at commit 124c0f7 while a flow run's global
 route took one thread of the machine, in 7 min 13 s at commit
@@ -190,7 +196,8 @@ before commit 1041c29).
 | `make patch` | the post-route stage of make signoff on the router's database and its extraction: registers far from their leaf buffer moved to a nearer leaf, threshold swaps, the resizer's slew and hold repairs, a buffer at the driver of each net still over a limit, and the changed nets routed by an incremental global route and the detailed router over the whole database; a second round when its extraction still shows a slew or capacitance miss off the clock nets (ports included) or a hold miss, kept only when not worse than the first |
 | `make signoff` | route, the post-route stage, finishing and GDS, the views, the own checks, the whole sign-off (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv; sign-off takes `--release` only in a run of its own, after the record) and the hand-off folder with its views check |
 | `make views`, `make views-check`, `make handoff` | hand-off views from the final database (GDS, abstract, a timing model for each corner, netlist, parasitics for each corner, the constraints of each mode), their check as the SoC reads them, and build/handoff with the sign-off reports |
-| `make reset-order` | power-up with presetn at its shortest and rst_n released first, from two-state power-up values (RTL simulation) |
+| `make reset-order` | power-up with presetn at its shortest and rst_n released first (RTL simulation), from two sets of two-state power-up values: both sides out of reset, and every reset register with the port registers at 1; checks the reset order, the bundle the core takes, and req_ready, fill_tready, rsp_valid and apb_pready at the ports |
+| `make reset-order-faults` | the reset-order simulation on each planted one-line RTL fault, which it must report (part of `make bad-inputs`) |
 | `make clock-report` | the tree's arrivals at flops, gates and SRAM clock pins, and the hold buffers by the pins they drive |
 | `make rc-correlation` | placement wire estimates against the extraction of the router's database, by net class |
 | `make route-estimate` | global route of the global placement with a congestion report, to judge a floorplan; scripts/congestion_map.py draws a report |
@@ -209,4 +216,4 @@ before commit 1041c29).
 | scripts/ | own checks (cell list and Vt report, floorplan, M7 reservation, scan shift, four-state reset, hand-off views), the congestion picture, and keep_dates.py, which gives unchanged sources their dates back so that make rebuilds by content |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table and records |
-| tests/cases/ | bad inputs for the own checks and the bench's port faults |
+| tests/cases/ | bad inputs for the own checks, one-line RTL faults for the reset-order testbench, and the bench's port faults |
