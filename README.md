@@ -185,7 +185,8 @@ planted one-line RTL faults (tests/cases/reset_order_faults.py), and `signoff ru
 sign-off and 5 for the flow. From an empty build folder, .ci/run with an empty HOME passed in 7 min 52 s at commit
 ca05569 (all eight steps, the machine otherwise idle), in 7 min 41 s at commit 124c0f7 while a flow run's global
 route took one thread of the machine, in 7 min 13 s at commit
-f2843d6 with the machine otherwise idle, and in 13 min 43 s at commit 1041c29 while a flow run took up to 3 threads; one step after another at 6
+f2843d6 with the machine otherwise idle, in 13 min 43 s at commit 1041c29 while a flow run took up to 3 threads, and in 8 min 5 s at
+commit 5a64d8b, the first with the planted RTL faults, with the machine otherwise idle; one step after another at 6
 flow and 8 sign-off threads it had taken 1,986 s. The flow's own makefile runs one job at a time, since under make's
 parallel jobs it stopped on the floorplan's SDC, which it makes without a rule of its own (the failure of the landing
 before commit 1041c29).
